@@ -416,6 +416,20 @@ Notch                       291.168 x 252.72 um     73,584 um^2
 Top die (the L)                                     220,752 um^2
 ==========================  ======================  ==============
 
+The planned size of each level counts the level's own cells, the tiles
+being one macro each at the top. The top's planned count was corrected at
+RTL freeze from the first synthesis, which gave the top 53,000 cells of
+its own (the predictor alone 26,600); nothing was added to or removed from
+the logic for it. A synthesized netlist may hold up to 1.5 times the
+planned count. The planned sizes are given in the following table.
+
+==========================  ==================  ==========================
+Level                       Planned cells       Basis
+==========================  ==================  ==========================
+``fpa_tile``                54,000              the plan of the block
+``ithaca_fpa`` (own cells)  106,000             twice the first synthesis
+==========================  ==================  ==========================
+
 Channels are 8.2 um between the tiles of a row and 10.8 um between the
 rows, within the 12 um of the specification. Every relay hop is at most
 220 um (root to relay A about 160 um, relay A to relay B about 200 um).

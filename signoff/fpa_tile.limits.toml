@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at RTL freeze: 85.56 x 112.344 um, 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9612.2

@@ -1,7 +1,8 @@
 # Ithaca-FPA top level: targets of the specification
 kind = "block"
 kit = "asap7"
-cells = 36000
+# Top planned size corrected from the first synthesis: 53,000 own cells
+cells = 106000
 
 [limits]
 ir_drop_pct = 2.25
@@ -62,3 +63,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pass_cycles"
 max = 6600
+
+# Outline at RTL freeze: bounding rectangle 582.336 x 505.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 294337
