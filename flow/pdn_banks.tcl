@@ -1,10 +1,11 @@
 # ============================================================================
-# pdn_banks.tcl   Wider M8 and M9 straps over the bank array
+# pdn_banks.tcl   Wider M9 straps over the bank array
 # ============================================================================
 
-# The banks draw about 1.8 W/mm2. The M8 and M9 straps over the array are
-# doubled in width there, each new shape lying on its own strap. M8 grows
-# only to its layer's widest allowed wire.
+# The banks draw about 1.8 W/mm2. The M9 straps over the array are doubled
+# in width there, each new shape lying on its own strap. M8 stays as drawn:
+# its straps stand 1.1 um apart, near the 1 um that the kit's rules ask of
+# wide M8, and the via stack script adds M8 straps over the macros instead.
 set block  [ord::get_db_block]
 set xmin   1e12
 set ymin   1e12
@@ -29,7 +30,7 @@ if {$xmax > 0} {
           continue
         }
         set layer [$sbox getTechLayer]
-        if {[$layer getName] ni {M8 M9}} {
+        if {[$layer getName] ne "M9"} {
           continue
         }
         set x1 [expr {max([$sbox xMin], $xmin)}]
@@ -56,5 +57,5 @@ if {$xmax > 0} {
       }
     }
   }
-  utl::info FLW 30 "$added M8 and M9 straps widened over the bank array."
+  utl::info FLW 30 "$added M9 straps widened over the bank array."
 }

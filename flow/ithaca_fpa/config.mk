@@ -53,7 +53,7 @@ export MAX_ROUTING_LAYER    = M7
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export PDN_TCL              = $(PROJECT_DIR)/flow/pdn_top.tcl
-export POST_PDN_TCL         = $(PROJECT_DIR)/flow/pdn_banks.tcl
+export POST_PDN_TCL         = $(PROJECT_DIR)/flow/pdn_post.tcl
 export POST_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/scan_swap.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/layer_rc.tcl
 
