@@ -64,8 +64,20 @@ layout_final    = cp $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_BUILD)/$(1)/final
                       > $(LAYOUT_BUILD)/$(1)/reports/final_$$corner.txt || exit 1; \
                   done
 
-.PHONY: floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile \
-        floorplan-top place-top cts-top route-top final-top layout-pictures
+.PHONY: floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
+        floorplan-top place-top cts-top route-top eco-top final-top layout-pictures
+
+# The ECO stage runs on the routed database at every build, after fill
+# cells and before the finishing stage, in three passes with one corner
+# each, and reports even with nothing to repair. Its logs are 5_4_eco_*.log
+# beside the flow's own.
+layout_eco      = for pass in slow fast check; do \
+                    corner=$$pass; [ $$pass = check ] && corner=slow; \
+                    $(call layout_flow,$(1),$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/tools/layout_eco.tcl \
+                      ECO_PASS=$$pass ECO_SDC=$(3) CORNERS=$$corner RUN_LOG_NAME_STEM=5_4_eco_$$pass > /dev/null && \
+                    grep -h 'FLW-004[0134]' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log && \
+                    grep -q 'FLW-0045' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log || exit 1; \
+                  done
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -89,6 +101,10 @@ cts-tile:
 route-tile:
 	$(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) clean_route route
 	$(call layout_save,fpa_tile,5_1_grt)
+	$(call layout_save,fpa_tile,5_route)
+
+eco-tile:
+	$(call layout_eco,fpa_tile,$(TILE_NETLIST),$(TILE_SDC))
 	$(call layout_save,fpa_tile,5_route)
 
 final-tile:
@@ -135,6 +151,10 @@ cts-top:
 route-top:
 	$(call layout_flow,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC)) clean_route route
 	$(call layout_save,ithaca_fpa,5_1_grt)
+	$(call layout_save,ithaca_fpa,5_route)
+
+eco-top:
+	$(call layout_eco,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC))
 	$(call layout_save,ithaca_fpa,5_route)
 
 final-top:
