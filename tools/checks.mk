@@ -14,10 +14,10 @@ check_odb      = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/
 check_def      = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/4_cts.def) $(BUILD)/$(1)/3_place.def)
 check_spef     = $(firstword $(wildcard $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef))
 
-.PHONY: checks check-scan check-scan-tile check-scan-top check-reset-x check-vt check-relays \
-        check-skew check-flat-timing check-netlists
+.PHONY: checks check-scan check-scan-tile check-scan-top check-reset-x check-reset-random check-vt \
+        check-relays check-skew check-flat-timing check-netlists
 
-checks: check-scan check-reset-x check-vt check-relays check-skew check-flat-timing
+checks: check-scan check-reset-x check-reset-random check-vt check-relays check-skew check-flat-timing
 
 # ----------------------------------------------------------------------------
 # Libraries and cell models
@@ -96,7 +96,7 @@ check-scan-top: $(CELL_MODELS)
 # Four-state reset
 # ----------------------------------------------------------------------------
 
-RESET_X_TESTS := idle write
+RESET_X_TESTS := idle write pass
 
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)/reset_x
@@ -109,6 +109,33 @@ check-reset-x:
 	    grep -h "FAULT\|RESET X" $(CHECK_DIR)/reset_x/$$test.log | head -5; echo "reset_x $$test: FAIL"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Resets from a random start state
+# ----------------------------------------------------------------------------
+
+# Every flop and memory word of the block starts from a value drawn from the
+# seed. Each case runs the first pass of the short case after its reset. The
+# block's own assertions are dropped, because a drawn state can break their
+# invariants before the reset acts, and without end where rst_n is not used.
+RESET_RANDOM_CASES := both clk ring
+RESET_RANDOM_SEEDS := 1 2
+
+check-reset-random:
+	@mkdir -p $(CHECK_DIR)/reset_random
+	@status=0; for reset in $(RESET_RANDOM_CASES); do for seed in $(RESET_RANDOM_SEEDS); do \
+	  log=$(CHECK_DIR)/reset_random/$$reset-$$seed.log; \
+	  $(CHECK_PIN) $(CHECK_SIM) --top reset_x_tb --seed $$seed --threads $(CHECK_THREADS) \
+	    --two-state=random:$$seed --two-state-module ithaca_fpa --two-state-no-assert +test=pass +reset=$$reset +random_start \
+	    $(TOP_RTL) $(wildcard tb/models/*.sv) tb/reset_x_tb.sv > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "RESET X PASS pass reset=$$reset" $$log; then \
+	    echo "reset_random $$reset seed $$seed: PASS"; \
+	  else \
+	    grep -h "FAULT\|RESET X\|ERROR" $$log | head -5; echo "reset_random $$reset seed $$seed: FAIL"; status=1; \
+	  fi; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "RESET RANDOM PASS"; else echo "RESET RANDOM FAIL"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # SLVT share and relay hops
