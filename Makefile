@@ -52,8 +52,8 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/ci.mk
 
-LAYOUT_TARGETS := floorplan-tile place-tile cts-tile route-tile final-tile abstract-tile \
-                  floorplan-top place-top cts-top route-top final-top
+LAYOUT_TARGETS := floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
+                  floorplan-top place-top cts-top route-top eco-top final-top
 
 ifeq ($(wildcard tools/layout.mk),)
 .PHONY: $(LAYOUT_TARGETS)
