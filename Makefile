@@ -52,6 +52,9 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/ci.mk
 
+# Hand-off views and their read-back checks
+-include tools/handoff.mk
+
 LAYOUT_TARGETS := floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
                   floorplan-top place-top cts-top route-top eco-top final-top
 
@@ -108,5 +111,7 @@ help:
 	  layout         "both levels from synthesis to GDS, tile first" \
 	  signoff        "layout, the sign-off of both levels and the project checks" \
 	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing" \
+	  handoff        "hand-off views of both levels into $(BUILD)/handoff, then their read-back checks" \
+	  handoff-check  "read-back checks of the hand-off views" \
 	  ci             "the CI sequence" \
 	  help           "this list"

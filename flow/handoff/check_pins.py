@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_pins.py   Abstract pins against the layout's pin shapes
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+PIN_DATATYPE = 251
+LABEL_DATATYPE = 2
+METAL_NUMBERS = {f"M{index}": index * 10 for index in range(2, 10)}
+METAL_NUMBERS["M1"] = 19
+OUTLINE_LAYER = (235, 0)
+
+
+def read_lef_pins(path, macro):
+    pins = {}
+    size = None
+    inside = False
+    pin = None
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                inside = words[1] == macro
+            elif not inside:
+                continue
+            elif words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "use": "SIGNAL", "rects": []}
+                pins[words[1]] = pin
+            elif words[0] == "USE" and pin is not None:
+                pin["use"] = words[1]
+            elif words[0] == "LAYER" and pin is not None:
+                layer = words[1]
+            elif words[0] == "RECT" and pin is not None:
+                values = [float(word) for word in words[1:5]]
+                pin["rects"].append((layer, values))
+            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin["name"]:
+                pin = None
+            elif words[0] == "OBS":
+                pin = None
+    if size is None:
+        raise SystemExit(f"{path}: no MACRO {macro}")
+    return size, pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--cell", required=True)
+    parser.add_argument("--supply-layer", required=True)
+    args = parser.parse_args()
+
+    size, pins = read_lef_pins(args.lef, args.cell)
+    layout = db.Layout()
+    layout.read(args.gds)
+    if not layout.has_cell(args.cell):
+        raise SystemExit(f"{args.gds}: no cell {args.cell}")
+    cell = layout.cell(args.cell)
+    dbu = layout.dbu
+
+    # Pin shapes and labels of the cell itself, by metal
+    shapes = {}
+    labels = {}
+    for metal, number in METAL_NUMBERS.items():
+        pin_layer = layout.find_layer(number, PIN_DATATYPE)
+        if pin_layer is not None:
+            shapes[metal] = db.Region(cell.shapes(pin_layer))
+        label_layer = layout.find_layer(number, LABEL_DATATYPE)
+        if label_layer is not None:
+            for shape in cell.shapes(label_layer).each():
+                if shape.is_text():
+                    labels.setdefault(shape.text_string, []).append((metal, shape.text.trans.disp))
+    outline_layer = layout.find_layer(*OUTLINE_LAYER)
+    if outline_layer is None or cell.shapes(outline_layer).is_empty():
+        raise SystemExit(f"{args.gds}: {args.cell} has no outline on {OUTLINE_LAYER[0]}/{OUTLINE_LAYER[1]}")
+    outline = db.Region(cell.shapes(outline_layer)).merged()
+    boundary = outline.edges()
+
+    faults = []
+    width = outline.bbox().width() * dbu
+    height = outline.bbox().height() * dbu
+    if abs(width - size[0]) > 0.001 or abs(height - size[1]) > 0.001:
+        faults.append(f"LEF size {size[0]} x {size[1]} differs from the outline {width:.3f} x {height:.3f}")
+    signal_count = 0
+    supply_count = 0
+    for name, pin in sorted(pins.items()):
+        if not pin["rects"]:
+            faults.append(f"{name}: no shape in the LEF")
+            continue
+        supply = pin["use"] in ("POWER", "GROUND")
+        if supply:
+            supply_count += 1
+        else:
+            signal_count += 1
+        for layer, (left, bottom, right, top) in pin["rects"]:
+            if layer not in METAL_NUMBERS:
+                faults.append(f"{name}: shape on {layer}, which is no metal")
+                continue
+            if supply and layer != args.supply_layer:
+                faults.append(f"{name}: supply shape on {layer}, not {args.supply_layer}")
+            box = db.Box(round(left / dbu), round(bottom / dbu), round(right / dbu), round(top / dbu))
+            found = shapes.get(layer, db.Region()).interacting(db.Region(box))
+            if not any(polygon.bbox() == box for polygon in found.each()):
+                faults.append(f"{name}: no {layer} pin shape at {left} {bottom} {right} {top} in the GDS")
+            if not supply and boundary.interacting(db.Region(box)).is_empty():
+                faults.append(f"{name}: {layer} shape at {left} {bottom} {right} {top} is not on the outline")
+        if not supply:
+            placed = labels.get(name, [])
+            inside = [metal for metal, point in placed
+                      if any(metal == layer and left / dbu <= point.x <= right / dbu and bottom / dbu <= point.y <= top / dbu
+                             for layer, (left, bottom, right, top) in pin["rects"])]
+            if not inside:
+                faults.append(f"{name}: no GDS label inside its LEF shape")
+
+    for name in sorted(set(labels) - set(pins)):
+        faults.append(f"{name}: labelled in the GDS but no pin of the LEF")
+
+    print(f"{args.cell}: {signal_count} signal pins, {supply_count} supply pins on {args.supply_layer}, "
+          f"outline {width:.3f} x {height:.3f} um, "
+          f"LEF size {size[0]:.3f} x {size[1]:.3f} um")
+    for fault in faults[:50]:
+        print(f"FAULT {fault}")
+    if len(faults) > 50:
+        print(f"FAULT and {len(faults) - 50} more")
+    if signal_count == 0 or supply_count == 0:
+        faults.append("no signal or no supply pin")
+        print("FAULT the LEF lacks signal or supply pins")
+    print(f"{args.cell}: pins {'FAIL' if faults else 'PASS'} ({len(faults)} faults)")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
