@@ -12,53 +12,112 @@ Ithaca-FPA plan review
 The plan was reviewed against the requirements by working concrete cases
 through it. Every finding below held for the plan and was fixed in the
 plan and the specification before the RTL was written. No requirement was
-eased. The second part of the table holds the cases of a second review,
-which was read against the specification as it stood.
+eased. A second review was read against the specification as it stood and
+found three more cases (section 3).
 
-The findings are listed in the following table.
+Bench runs are the ``+test=`` names of the top-level testbench, and cases
+are the vector sets in ``tests/cases/``. Run numbers refer to the run
+records. A finding that no test covers says so in its last column.
 
-=====  ===========================================  ========  ==================================  ==============================
-Item   Failing case                                 Severity  Fix                                 Covered by
-=====  ===========================================  ========  ==================================  ==============================
-R1     A host that waits for a pass's forces        high      the end phase drains the pass's     bench run ``workload`` (host
-       before its next start never sees them,                 own results; the next gather may    waits for ``res_last``)
-       because pass k drained in pass k+1                     overlap only the drain's tail
-R2     A registered ``chain_in`` duplicates and     high      ``chain_in_data`` feeds the first   bench run ``back_to_back``
-       drops beats on back-to-back drains                     beat register; six chain stages
-                                                              per tile exactly
-R3     Drains issued against present free space     medium    credits reserved at drain issue;    assertion in the result hub,
-       overflow an 8-entry FIFO                               16 FIFO entries                     all bench runs
-R4     A start just after ``ring_update`` uses the  medium    holding register copied at once;    bench run ``ring_window``
-       old time with no sign                                  the interface gives the window
-R5     The nearest-size rule can pick an odd        high      ``TILES`` is 12, 14 or 16 and       elaboration with ``TILES`` =
-       tile count                                             elaboration fails otherwise         15; first-synthesis record
-R6     The result stall froze the drain it          high      drain path runs in stalled cycles   bench run ``ready_low``
-       waited for
-R7     A write claiming the macro in the cycle a    high      read path never stalled; reads      bench run ``write_offsets``
-       read's data arrives loses the row                      only in write-free cycles against   and ``stall``
-                                                              a skid buffer
-R8     A ring reset could start or tear an update   medium    copy within a few clk cycles; ring  bench run ``reset_ring``
-                                                              reset acts on the ring side only
-R9     Two scan chains of 2,000 flops cannot hold   medium    four tile chains, count confirmed   floorplan and scan check
-       the tile                                               at the first synthesis
-R10    The top misses its IR share with one feed    high      0.75% tile and 2.25% top; bumps     sign-off IR check of
-       point a bump                                           as 16 um pads; widened M8/M9 over   ``ithaca_fpa``
-                                                              the banks
-R11    Registers on every macro pin overran the     medium    shared write and address            first-synthesis cell count by
-       top's cell count                                       registers; one read register after  unit; hold buffer count
-                                                              the bank mux
-R12    The first tile outline could not reach 60%   medium    outline from scan-cell area x 1.2   utilization check of the
-       utilization                                            / 0.60                              placed tile
-R13    Relay A at the inner corner left a 350 um    medium    relay A midway along each arm       relay hop check; flat timing
-       hop                                                                                        from the root registers
-R14    A field read between the two beats of a      high      the low half is held in the host    bench run ``rewrite``
-       row write gets half old, half new state                interface; both macros written in
-                                                              one cycle
-R15    Cutoff and nearest neighbor judged on the    high      r2 without softening for the        ``special`` case vectors
-       softened distance drop a star just inside              cutoff and the nearest neighbor;
-       the cutoff                                             eps2 added for the reciprocal
-                                                              square root only
-R16    One scale exponent for acceleration and      medium    separate signed jerk scale          ``special`` case vectors
-       jerk sums loses small accelerations or                 exponent in list-entry bits
-       overflows the jerk                                     [63:56]
-=====  ===========================================  ========  ==================================  ==============================
+2. First review
+===============
+
+The findings of the first review are listed in the following table.
+
+=====  ========================================  ========  ==================================  ========================================
+Item   Failing case                              Severity  Fix                                 Covered by
+=====  ========================================  ========  ==================================  ========================================
+R1     A host that waits for a pass's forces     high      The end phase drains the pass's     Bench run ``workload`` and every
+       before its next start never sees them,              own results, and the next gather    sequential pass of the other runs. The
+       because pass k drained in pass k+1                  may overlap only the drain's tail   host offers each start once the previous
+                                                                                               pass's last beat is taken, and the run
+                                                                                               fails unless the start is accepted in
+                                                                                               that cycle
+R2     A registered ``chain_in`` duplicates and  high      ``chain_in_data`` feeds the first   Bench run ``back_to_back`` (starts
+       drops beats on back-to-back drains                  beat register, and a tile holds     queued behind running passes), with
+                                                           exactly six chain stages            every beat compared to the model in
+                                                                                               every run
+R3     Drains issued against present free space  medium    Credits reserved at drain issue,    Assertion in the result hub on a write
+       overflow an 8-entry FIFO                            with 16 FIFO entries                into a full FIFO, active in every bench
+                                                                                               run in both simulators
+R4     A start just after ``ring_update`` uses   medium    The holding register is copied at   Bench run ``ring_window`` (starts from 3
+       the old time with no sign                           once, and the interface gives the   clk cycles before to 8 clk cycles after
+                                                           window                              the ``ring_clk`` edge that samples the
+                                                                                               update)
+R5     The nearest-size rule can pick an odd     high      ``TILES`` is 12, 14 or 16, and      No test of the project. The guard in the
+       tile count                                          elaboration fails otherwise         top's RTL stops elaboration at ``TILES``
+                                                                                               = 15 (seen once in the linter), and the
+                                                                                               floorplan generator refuses 15 too. Run
+                                                                                               01 records the choice of 12
+R6     The result stall froze the drain it       high      The drain path runs in stalled      Bench run ``ready_low`` (``res_ready``
+       waited for                                          cycles                              low for 600 cycles across the next
+                                                                                               pass's start and gather)
+R7     A write claiming the macro in the cycle   high      The read path is never stalled,     Bench runs ``write_offsets`` (identical
+       a read's data arrives loses the row                 and reads are issued only in        row and list rewrites swept over every
+                                                           write-free cycles against a skid    cycle offset of seven passes) and
+                                                           buffer                              ``stall``
+R8     A ring reset could start or tear an       medium    The copy completes within a few     Bench runs ``reset_ring``
+       update                                              clk cycles, and the ring reset      (``ring_rst_n`` alone at 12 offsets
+                                                           acts on the ring side only          around an update and around a pass end)
+                                                                                               and ``reset_both``
+R9     Two scan chains of 2,000 flops cannot     medium    Four tile chains, with the count    The floorplan check (four tile chains of
+       hold the tile                                       confirmed at the first synthesis    at most 2,000 flops) and ``make
+                                                                                               check-scan`` (4 chains of 1,646 to 1,647
+                                                                                               shift in run 05)
+R10    The top misses its IR share with one      high      0.75% in the tile and 2.25% at the  The sign-off IR check of ``ithaca_fpa``.
+       feed point a bump                                   top, bumps as 16 um pads, wider M8  It fails in run 05 (2.58% on VSS) and
+                                                           and M9 over the banks               stands in the pending list
+R11    Registers on every macro pin overran the  medium    Shared write and address            Cell count by unit in run 01, the hold
+       top's cell count                                    registers, and one read register    buffer count in run 03 (612), and the
+                                                           after the bank mux                  sign-off size check
+R12    The first tile outline could not reach    medium    Outline from the scan-cell area     The floorplan check's utilization test
+       60% utilization                                     times the growth to routed cells    on the placed and the routed tile (59.0%
+                                                           over 0.60 (1.2 planned, 1.07        routed in run 04)
+                                                           measured in run 04)
+R13    Relay A at the inner corner left a 350    medium    Relay A midway along each arm       ``make check-relays`` (every hop at most
+       um hop                                                                                  220 um, 202.8 um in run 05) and ``make
+                                                                                               check-flat-timing``
+=====  ========================================  ========  ==================================  ========================================
+
+3. Second review
+================
+
+The findings of the second review are listed in the following table.
+
+=====  ========================================  ========  ==================================  ========================================
+Item   Failing case                              Severity  Fix                                 Covered by
+=====  ========================================  ========  ==================================  ========================================
+R14    A field read between the two beats of a   high      The low half is held in the host    Bench run ``rewrite`` (rows with new
+       row write gets half old, half new state             interface, and both macros are      content written before the pass reads
+                                                           written in one cycle                them, and the old content written back
+                                                                                               after, each pass matching wholly old or
+                                                                                               wholly new results) and ``back_to_back``
+                                                                                               (a low half that ends a packet leaves no
+                                                                                               trace). No run places a read between the
+                                                                                               two beats of a row whose content changes
+R15    Cutoff and nearest neighbor judged on     high      r2 without softening for the        Case ``special``, pass 5. Row 37 lies
+       the softened distance drop a star just              cutoff and the nearest neighbor,    inside the cutoff on r2 and outside it
+       inside the cutoff                                   with eps2 added for the reciprocal  on r2 + eps2 (eps2 = 0.01), and it must
+                                                           square root only                    be counted and be the nearest neighbor.
+                                                                                               A nearest-neighbor choice on the
+                                                                                               softened distance keeps the same order
+                                                                                               unless rounding makes two softened
+                                                                                               distances equal, so this pass tells the
+                                                                                               cutoff rule apart but not the
+                                                                                               nearest-neighbor rule
+R16    One scale exponent for acceleration and   medium    A separate signed jerk scale        Case ``special``, pass 6. A far star's
+       jerk sums loses small accelerations or              exponent in list-entry bits         acceleration term survives only at the
+       overflows the jerk                                  [63:56]                             slot's acceleration scale, and the jerk
+                                                                                               sum needs a smaller jerk scale, with no
+                                                                                               overflow
+=====  ========================================  ========  ==================================  ========================================
+
+4. Gaps
+=======
+
+Three findings are not fully covered. R5 has no test of the project, only
+the guard in the RTL and the check in the floorplan generator. R10 is
+covered by a check that still fails, and the top's IR drop stays open until
+it passes. R14's fix is exercised for rewrites before and after the pass's
+read and for a lone low half, but no run times a read between the two beats
+of a changed row.
