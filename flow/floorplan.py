@@ -30,7 +30,7 @@ RELAY_WIDTH     = 11 * STRAP_PITCH - 2 * STRAP_CLEARANCE   # relay B fence along
 RELAY_A_BOX     = (30.0, 16.0)   # relay A fence along and across the hub's edge
 RELAY_B_PULL    = 0.2      # share of the way from a group's tiles to its relay A
 ROOT_BOX        = (90.0, 60.0, 30.0, 26.0)   # x, y from the inner corner, width, height
-NOTCH_PIN_INSET = 0.0      # stream pins on the notch's edges
+NOTCH_PIN_INSET = 0.1      # stream pins back from the notch's edges
 
 # ----------------------------------------------------------------------------
 # Grids (um)
@@ -428,7 +428,8 @@ remove_rows {tcl_list(round(v, 3) for v in notch(width, height))}
 # ----------------------------------------------------------------------------
 
 # Write stream on the notch's vertical edge, just above the inner corner.
-# The pins end on the edge, where the chip's wires come in.
+# The router takes the notch for an obstruction, so the stream pins stand
+# a little back from its edges rather than touching them.
 place_pin_row [ports_matching {{wr_*}}] M6 right [expr {{$half_height + 2.0}}] \\
   [expr {{$half_height + 60.0}}] [expr {{$half_width - {NOTCH_PIN_INSET}}}]
 

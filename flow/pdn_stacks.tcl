@@ -5,7 +5,7 @@
 # The grid tool joins M5 to M8 with one via array per layer at each
 # crossing. Its M6 and M7 landings are as tall as the M8 strap (1.6 um), and
 # it sets its V6 cuts 34 nm apart, while the kit's rules want M6 no taller
-# than 640 nm (M6.W.2), no even multiple of 32 nm (M6.W.3) and 45 nm between
+# than 640 nm (M6.W.2), no even multiple of 64 nm (M6.W.3) and 45 nm between
 # V6 cuts (V6.S.1-2-3). A single cut pitch for the whole stack can't serve:
 # V5 fits two columns in a 120 nm M5 strap at 60 nm, V6 and V7 need 78 nm.
 #
@@ -14,7 +14,8 @@
 #
 #   M7  one landing 200 nm wide over the whole crossing
 #   V7  two columns at 78 nm, rows at 78 nm
-#   M6  landings 200 nm wide and at most 620 nm tall, 50 nm apart
+#   M6  landings 200 nm wide and 416 nm tall (a width of the layer's
+#       width table), 80 nm apart, as the router's spacing asks of wide M6
 #   V6  two columns at 78 nm, rows at 78 nm, in each M6 landing
 #   V5  two columns at 60 nm, rows at 66 nm, in each M6 landing
 #
@@ -37,10 +38,9 @@ foreach name {M5 V5 M6 V6 M7 V7 M8} {
 
 set stk_land_half  [stk_nm 0.100]
 set stk_m5_half    [stk_nm 0.060]
-set stk_gap        [stk_nm 0.050]
-set stk_max_land   [stk_nm 0.620]
+set stk_gap        [stk_nm 0.080]
 set stk_edge       [stk_nm 0.020]
-set stk_even       [stk_nm 0.064]
+set stk_widths     [list [stk_nm 0.416] [stk_nm 0.288] [stk_nm 0.160]]
 
 # Rows of cuts of a given height at a given pitch in a span, centred
 proc stk_rows {span cut pitch} {
@@ -148,8 +148,27 @@ set inset   [stk_nm 1.2]
 if {$v8 eq "NULL"} {
   utl::error FLW 33 "The grid tool's M8 to M9 via array is missing."
 }
+set clear   [stk_nm 1.0]
 set added_straps 0
 set added_v8 0
+
+# No other M8 shape of either net may come within the wide-metal spacing
+proc stk_m8_clear {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach net_name {VDD VSS} {
+    foreach sw [[$block findNet $net_name] getSWires] {
+      foreach sbox [$sw getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M8"} {
+          continue
+        }
+        if {[$sbox xMax] > $x0 && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {fpa_tile fakeram7_256x256 fakeram_256x64}} {
     continue
@@ -180,7 +199,16 @@ foreach inst [$block getInsts] {
         }
       }
     }
+    set free {}
     foreach band [lsort -unique $bands] {
+      lassign $band y0 y1
+      if {![stk_m8_clear $tx0 [expr {$y0 - $clear}] $tx1 [expr {$y1 + $clear}]]} {
+        continue
+      }
+      lappend free $band
+    }
+    set bands $free
+    foreach band $bands {
       lassign $band y0 y1
       odb::dbSBox_create $swire $m8 $tx0 $y0 $tx1 $y1 STRIPE
       incr added_straps
@@ -192,10 +220,10 @@ foreach inst [$block getInsts] {
     # Macro straps under the added M8, from the crossings one strap lower
     foreach crossing $crossings {
       lassign $crossing name x0 y0 x1 y1
-      if {$name ne $net_name || $x0 < $tx0 || $x1 > $tx1} {
+      if {$name ne $net_name || $x0 < $tx0 || $x1 > $tx1 || $y0 < [$box yMin] || $y1 > [$box yMax]} {
         continue
       }
-      foreach band [lsort -unique $bands] {
+      foreach band $bands {
         if {[lindex $band 0] - $shift == $y0 || ([lindex $band 0] - $shift <= $y0 && [lindex $band 1] - $shift >= $y1)} {
           lappend crossings [list $name $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
         }
@@ -225,6 +253,19 @@ foreach crossing $crossings {
   set height [expr {$height - $height % 2}]
   dict lappend bands "$net_name,$y0,$y1" $xc
 
+  # M6 landings, each with its V5 and V6. Their heights are widths of the
+  # layer's width table, and they stand apart by the spacing that the
+  # router asks of wide M6.
+  set land 0
+  foreach width $stk_widths {
+    if {$width <= $height} {
+      set land $width
+      break
+    }
+  }
+  if {$land == 0} {
+    continue
+  }
   # M7 landing and V7 over the whole crossing
   set half [expr {$height / 2}]
   set v7 [stk_via "fpa_stack_v7_$height" [list M7 $stk_land_half] [list M8 $stk_land_half] \
@@ -232,20 +273,16 @@ foreach crossing $crossings {
   set yc [expr {$y0 + $half}]
   odb::dbSBox_create $swire $v7 $xc $yc STRIPE
 
-  # M6 landings, each with its V5 and V6
-  set n [expr {($height + $stk_gap + $stk_max_land + $stk_gap - 1) / ($stk_max_land + $stk_gap)}]
-  set land [expr {($height - ($n - 1) * $stk_gap) / $n}]
-  set land [expr {$land - $land % 2}]
-  if {$land % $stk_even == 0} {
-    set land [expr {$land - 2}]
-  }
+  set n [expr {($height + $stk_gap) / ($land + $stk_gap)}]
+  set first [expr {$y0 + ($height - $n * $land - ($n - 1) * $stk_gap) / 2}]
+  set first [expr {$first - $first % 2}]
   set lhalf [expr {$land / 2}]
   set v5 [stk_via "fpa_stack_v5_$land" [list M5 $stk_m5_half] [list M6 $stk_land_half] \
             V5 $lhalf $v5_cols $cut5_w $cut_h [stk_nm 0.066]]
   set v6 [stk_via "fpa_stack_v6_$land" [list M6 $stk_land_half] [list M7 $stk_land_half] \
             V6 $lhalf $v67_cols $cut_h $cut_h [stk_nm 0.078]]
   for {set i 0} {$i < $n} {incr i} {
-    set ly [expr {$y0 + $i * ($land + $stk_gap) + $lhalf}]
+    set ly [expr {$first + $i * ($land + $stk_gap) + $lhalf}]
     odb::dbSBox_create $swire $v5 $xc $ly STRIPE
     odb::dbSBox_create $swire $v6 $xc $ly STRIPE
     dict incr count landings
@@ -286,7 +323,7 @@ dict for {band xs} $bands {
   set xs [lsort -integer $xs]
   for {set i 1} {$i < [llength $xs]} {incr i} {
     set d [expr {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]]}]
-    if {$d < 2 * $stk_land_half + [stk_nm 0.040]} {
+    if {$d < 2 * $stk_land_half + [stk_nm 0.072]} {
       incr close
     }
   }
