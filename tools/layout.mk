@@ -75,8 +75,8 @@ layout_eco      = for pass in slow fast check; do \
                     corner=$$pass; [ $$pass = check ] && corner=slow; \
                     $(call layout_flow,$(1),$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/tools/layout_eco.tcl \
                       ECO_PASS=$$pass ECO_SDC=$(3) CORNERS=$$corner RUN_LOG_NAME_STEM=5_4_eco_$$pass > /dev/null && \
-                    grep -h 'FLW-004[0134]' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log && \
-                    grep -q 'FLW-0045' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log || exit 1; \
+                    grep -h 'FLW-007[0134]' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log && \
+                    grep -q 'FLW-0075' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log || exit 1; \
                   done
 
 # ----------------------------------------------------------------------------

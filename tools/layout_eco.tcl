@@ -35,7 +35,7 @@ proc eco_slack {corner} {
 
 proc eco_report {pass when figures} {
   lassign $figures setup hold
-  utl::info FLW 40 "ECO $pass $when: worst setup slack $setup ps, worst hold slack $hold ps."
+  utl::info FLW 70 "ECO $pass $when: worst setup slack $setup ps, worst hold slack $hold ps."
 }
 
 if {$eco_pass eq "slow"} {
@@ -56,11 +56,11 @@ if {$eco_pass eq "slow" && ($setup < 0 || $hold < 0)} {
 
 if {$eco_pass eq "check"} {
   if {$setup < 0 || $hold < 0} {
-    utl::error FLW 44 "ECO: the slow corner misses after the hold repair (setup $setup ps, hold $hold ps)."
+    utl::error FLW 74 "ECO: the slow corner misses after the hold repair (setup $setup ps, hold $hold ps)."
   }
-  utl::info FLW 43 "ECO stage done."
+  utl::info FLW 73 "ECO stage done."
 } elseif {[llength $repair] == 0} {
-  utl::info FLW 41 "ECO $eco_pass: nothing to repair; the routed database is kept as it is."
+  utl::info FLW 71 "ECO $eco_pass: nothing to repair; the routed database is kept as it is."
 } else {
   remove_fillers
   repair_routed_timing {*}$repair -extract_args [list -ext_model_file $eco_rules]
@@ -70,4 +70,4 @@ if {$eco_pass eq "check"} {
   write_db $::env(RESULTS_DIR)/5_route.odb
 }
 
-utl::info FLW 45 "ECO pass $eco_pass done."
+utl::info FLW 75 "ECO pass $eco_pass done."
