@@ -241,9 +241,30 @@ set v5_cols [list [stk_nm -0.030] [stk_nm 0.030]]
 set v67_cols [list [stk_nm -0.039] [stk_nm 0.039]]
 set cut5_w [stk_nm 0.024]
 set cut_h  [stk_nm 0.032]
-set count [dict create V5 0 V6 0 V7 0 stacks 0 landings 0]
+set count [dict create V5 0 V6 0 V7 0 stacks 0 landings 0 skipped 0]
 set close 0
 set bands {}
+
+# M8 straps of each net, to find crossings at their ends
+set ::stk_m8 [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach sw [[$block findNet $net_name] getSWires] {
+    foreach sbox [$sw getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M8"} {
+        dict lappend ::stk_m8 $net_name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+proc stk_on_m8 {net_name x0 y0 x1 y1} {
+  foreach box [dict get $::stk_m8 $net_name] {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 <= $x0 && $bx1 >= $x1 && $by0 <= $y0 && $by1 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
 
 foreach crossing $crossings {
   lassign $crossing net_name x0 y0 x1 y1
@@ -256,6 +277,12 @@ foreach crossing $crossings {
   # M6 landings, each with its V5 and V6. Their heights are widths of the
   # layer's width table, and they stand apart by the spacing that the
   # router asks of wide M6.
+  # A crossing at the end of an M8 strap would put the 200 nm M8 landing
+  # out of the strap (a minimum-step fault): it is left out.
+  if {![stk_on_m8 $net_name [expr {$xc - $stk_land_half}] $y0 [expr {$xc + $stk_land_half}] $y1]} {
+    dict incr count skipped
+    continue
+  }
   set land 0
   foreach width $stk_widths {
     if {$width <= $height} {
@@ -330,7 +357,8 @@ dict for {band xs} $bands {
 }
 
 utl::info FLW 31 "Via stacks M5 to M8: $removed shapes of the grid tool taken away,\
-  [dict get $count stacks] stacks with [dict get $count landings] M6 landings,\
+  [dict get $count stacks] stacks with [dict get $count landings] M6 landings\
+  ([dict get $count skipped] crossings at strap ends left out),\
   cuts V5 [dict get $count V5], V6 [dict get $count V6], V7 [dict get $count V7]."
 if {$close > 0} {
   utl::error FLW 32 "$close stack landings stand closer than the M6 spacing allows."
