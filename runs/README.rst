@@ -26,4 +26,7 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 04   top, routed                 eac93a3      +4.7      0          +3.8      1 edge    0      10,330
 05   tile, sign-off              eac93a3      +30.5     0          +7.9      n/a       0      5,409
 05   top, sign-off               eac93a3      +19.2     0          +3.8      n/a       fail   10,330
+06   tile, sign-off, freeze      eac93a3      +30.5     0          +7.9      n/a       0      5,409
+06   top, routed                 670c347      +18.8     0          +5.6      8 edges   0      n/a
+06   top, sign-off               670c347      +26.7     0          +5.4      n/a       open   n/a
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

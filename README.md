@@ -17,73 +17,85 @@ ring on its own clock carries the pass parameters.
 
 The picture is the routed top level: an L-shaped die with the notch at the
 upper right, six tiles in each arm and the eight particle SRAMs in the hub.
-It was made by `make layout-pictures` from the layout of run 04.
+It was made by `make layout-pictures` from the layout of run 06.
 
 ## Status
 
-The design is **not signed off**. `fpa_tile` gives SIGNOFF PASS. The top
-level `ithaca_fpa` gives SIGNOFF FAIL on two checks, which stand in
-`signoff/pending`: static IR drop (2.58% against its 2.25% share) and DRC
-in the supply via stacks from the M8 mesh down to M5 (M6 width and V6
-spacing). Every other check of the top passes, among them setup and hold
-in both modes at every corner, equivalence, the RTL comparison, crossings,
-gate-level simulation, coverage, mutants, routing and LVS. The project's
-own checks (scan shift, four-state reset, SLVT share, relay hops, skew and
-flat timing through the hierarchy) pass. The RTL is ready to freeze.
+The design is **not signed off**. `fpa_tile` gives SIGNOFF PASS (run 06,
+against the limits at RTL freeze). The top level `ithaca_fpa` of run 06
+gives SIGNOFF FAIL. Static IR drop now passes (1.59% VDD, 1.68% VSS
+against the top's 2.25% share), after the supply via stacks into the tiles
+and SRAMs were rebuilt to the kit's rules and a second M8 strap was laid
+over every macro. The sign-off's DRC of this layout was still running when this README was written, so its three rows from run 05 stay in `signoff/pending`. Two checks fail that passed in run 05,
+on this layout's clock tree and long wires: electrical (14 pins over the
+320 ps slew limit at the slow corner) and clocks (port skew 48.5 ps
+against 47.05 ps, clock slew 73.7 ps at the typical corner on one relay's
+leaf net). All stand in `signoff/pending` with their cause. The project's
+skew check through the hierarchy fails too (117 ps slow against 100 ps,
+from the top's own registers); the other project checks pass.
 
 The figures below come from the runs named in the last column; the
 records are in `runs/`, with excerpts of the sign-off reports in
-`runs/excerpts/`. Layout and sign-off figures are from the layout of run
-04 (layout scripts at commit `eac93a3`, RTL at commit `8815030`).
+`runs/excerpts/`. Figures marked run 06 come from the layout of commit
+`670c347` (tile unchanged since run 04, RTL at commit `8815030`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner | 941 ps (1.0625 GHz), SS 0.63 V 100 C | setup slack tile +30 ps, top +19.2 ps (by the tile's Liberty view) | sign-off, run 04 |
-| Hold, fast corner | 8 ps uncertainty | hold slack tile +7.9 ps, top +3.8 ps | sign-off, run 04 |
-| Flat timing into the tiles | every path from the root registers | worst setup +129 ps slow, every hop met; arrival spread per tile 250 to 470 ps | `make check-flat-timing`, run 04 |
-| Skew through the hierarchy | at most 100 ps | 81.7 ps slow, 61.3 ps fast (91,626 registers) | `make check-skew`, run 04 |
+| Compute clock, slow corner | 941 ps (1.0625 GHz), SS 0.63 V 100 C | setup slack tile +30.5 ps, top +26.7 ps (by the tile's Liberty view) | sign-off, run 06 |
+| Hold, fast corner | 8 ps uncertainty | hold slack tile +7.9 ps, top +5.4 ps | sign-off, run 06 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +52.6 ps setup slow, +30.2 ps hold fast | `make check-flat-timing`, run 06 |
+| Skew through the hierarchy | at most 100 ps | **117.0 ps slow, 106.4 ps fast** (open); tiles 17.9 ps each | `make check-skew`, run 06 |
 | Tiles | 12 to 16 | 12 | run 01 |
 | Cells, tile | 54,000 planned (1.5 x allowed in synthesis) | 32,922 synthesized, 36,433 routed | run 01, run 04 |
-| Cells, top's own | 106,000 planned, corrected at RTL freeze (1.5 x allowed in synthesis) | 53,292 synthesized, 71,247 routed | run 04 |
-| Total cells | about 450,000 | 508,443 routed (447,792 synthesized) | run 04 |
+| Cells, top's own | 106,000 planned, corrected at RTL freeze (1.5 x allowed in synthesis) | 53,292 synthesized, 73,863 routed | run 06 |
 | pass_cycles | at most 6,600 | 6,366 | bench `test=workload` |
 | Stall run bit-identical | required | passes at 19% stall cycles | bench `test=stall` |
+| Die area | tile at most 9,612.2 um^2, top at most 294,337 um^2 | tile 9,612.15 um^2; top 294,336 um^2 (bounding rectangle) | sign-off, run 06 |
 | Utilization, tile | 60% | 59.0% routed | run 04 |
 | Channels between tiles | at most 12 um | 8.2 to 10.8 um | `tests/check_floorplan.py`, run 04 |
-| SLVT share | at most 25% | tile 11.1%, top 10.4% | `make check-vt`, run 04 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.16%; top **2.58%, over its share** (open) | sign-off, run 04 |
-| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 7 `clk` chains of at most 1,798 and one `ring_clk` chain of 213; all shift | `make check-scan`, run 04 |
-| Relay hops | at most 220 um | at most 202.8 um | `make check-relays`, run 04 |
-| Power, workload | none | tile 19.2 mW; top 345 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 04 |
+| SLVT share | at most 25% | tile 11.1%, top 16.2% | `make check-vt`, run 06 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.16%; top 1.59% VDD, 1.68% VSS | sign-off, run 06 |
+| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 8 chains; all shift | `make check-scan`, run 06 |
+| Resets | minimum lengths | four-state and random-start runs pass, each reset alone and both | `make check-reset-x`, `make check-reset-random` |
+| Relay hops | at most 220 um | at most 202.8 um | `make check-relays`, run 06 |
+| Power, workload | none | tile 19.2 mW; top 345 mW with the tiles (run 05) (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 06 |
 
 ## Open items
 
-- Top-level IR drop, 2.55% on VDD and 2.58% on VSS against 2.25%. The
-  worst nodes are the tiles' supply nodes in the inner row of each arm.
-  The via stacks into the tiles' M5 straps are the first thing to
-  strengthen (`signoff/pending`).
-- Top-level DRC: 2,334 M6 width markers, 28 M6 width-multiple markers and
-  143,022 V6 spacing markers, all in the supply via stacks from M8 to M5,
-  which have no cut pitch yet (`signoff/pending`).
-- The top's margins are thin: +19.2 ps setup at the slow corner (the
-  predictor's multiplier stages) and +3.8 ps hold at the fast corner.
-- Global routing of both levels ends one track over the reserved capacity
-  on one edge, with free real tracks; detailed routing is clean.
+- Top-level DRC of run 06: not yet read. Run 05's 145,384 markers lay in
+  the via stacks that run 06 rebuilt to the deck's rules (`runs/06_grid.rst`).
+- Top-level electrical and clocks checks (new in run 06): 14 pins over the
+  slew limit on long wires, port skew of the `clk` port registers 1.5 ps
+  over its bound, and clock slew on one relay's leaf net at the typical
+  corner (`signoff/pending`). The next step is slew repair in the ECO
+  stage and a look at the top's tree, whose own registers spread 117 ps.
+- Global routing of the top ends 8 edges over the reserved capacity (free
+  real tracks, detailed routing clean), and the tile's one edge beside its
+  left pin column remains (run 06, section 3).
+- The top's margins are thin: setup +26.7 ps at the slow corner (the
+  predictor's multiplier stages) and hold +5.4 ps at the fast corner.
+- The sign-off's IR model joins each tile's current at the middle of its
+  24 M5 straps; 90% of run 05's drop was the M5 run to that point. The
+  figures above are the sign-off's; the tile's own drop (0.16%) is its own.
+- `make handoff` builds every view, but its pin check fails on the top:
+  the 390 stream pins stand 0.1 um inside the notch's edges, because the
+  router takes the notch for an obstruction. Release 1.0 is not made.
+- `make signoff` from a clean checkout and CI with coverage have not been
+  run on this layout; CI last passed in 1,193 s at commit `e380a5f`.
 - Four mutants of the top and eight of the tile survive the bench (the
   sign-off's bars are met at both levels). Three of the top's are judged
   unreachable through the ports: a counter bit whose check is redundant,
   a reset of the last valid bit of the tile's pipeline that needs a
   one-cycle reset where the interface asks for eight, and `bc_slot` on
-  words that never read it.
+  words that never read it. The random-start reset runs catch a mutant of
+  that valid bit's reset that the four-state run misses.
 - The SRAMs have typical timing views and no layout: timing through them,
   power and IR are estimates, and DRC and LVS take them as their LEF
   pins.
 - The sign-off's RTL comparison of the tile rests on random cycles for
   365 of 19,890 compare points (the multipliers' products).
-- CI (`.ci/run` with an empty HOME, from an empty build folder) passed in
-  1,193 s (19.9 minutes) at commit `e380a5f`, with the two levels' mutant
-  runs side by side. Coverage joined CI after that run and adds about a
-  minute; the sequence with it has not been timed.
+- The integration notes (`doc/integration.rst`) still quote run 05's
+  sign-off figures where they are marked so.
 
 ## Building
 
@@ -100,6 +112,7 @@ the pictures.
 | `make layout` | both levels from synthesis to GDS, tile first |
 | `make sim` | every testbench run, in the simulator and in Verilator |
 | `make checks` | the project's own checks |
+| `make handoff` | the hand-off views of both levels and their read-back checks |
 | `make help` | every target |
 
 Build products go to `build/`, which may be a link to a cache folder.
