@@ -128,8 +128,8 @@ hold fast).
 
 The sign-off ran on the layout of commit `670c347` (``signoff run
 signoff/ithaca_fpa.toml -j 8 --record``), after the tile's run against the
-limits at RTL freeze gave SIGNOFF PASS. At the time of this record its DRC
-check had not finished; every other check had reported::
+limits at RTL freeze gave SIGNOFF PASS. The verdict is SIGNOFF FAIL, 25
+checks pass, and these report::
 
     FAIL  ir           pending/drop/VDD: nothing fails under the pending row: remove the row
                        pending/drop/VSS: nothing fails under the pending row: remove the row
@@ -138,6 +138,16 @@ check had not finished; every other check had reported::
                        slew/func/TT: 73.688 ps (at most 60), 59 of 12795 pins over
     PASS  slack        36 of 36 items passed (setup +26.7 ps SS, hold +5.4 ps FF)
     PASS  routing      6 of 6 items passed
+    FAIL  drc          pending/rule/M6.W.2: nothing fails under the pending row: remove the row
+                       pending/rule/M6.W.3: nothing fails under the pending row: remove the row
+                       pending/rule/V6.S.1-2-3: nothing fails under the pending row: remove the row
+                       note: the deck ran on 602 of the die's 3009 windows; --seed draws others
+
+So the via stacks are clean on the deck: no marker of any judged rule in
+the windows drawn, where run 05 had 145,384 in three rules. ir and drc
+fail only on their stale pending rows, which are now removed. A second
+draw of windows (``--only drc --seed 2``) confirms the DRC result or not;
+see section 6.
 
 The IR rows leave ``signoff/pending``. Electrical and clocks passed in
 run 05 and fail on this layout: its clock tree spreads the top's own
@@ -151,3 +161,8 @@ Project checks on this layout: scan shift passes through every chain,
 four-state and random-start resets pass, SLVT is 16.2% of the top's cells,
 every relay hop is at most 202.8 um, flat timing passes, and the skew
 check fails as above.
+
+6. Second draw of DRC windows
+=============================
+
+Not yet read when this record was written.
