@@ -166,3 +166,15 @@ check fails as above.
 =============================
 
 Not yet read when this record was written.
+
+7. Next steps
+=============
+
+Of the 14 pins over the slew limit, 8 are inputs of relay B registers in
+the channels between the tiles, and the worst clock slew is on a relay B
+leaf net too. Those registers' buses cross the tiles on M6, where the
+stacks of this run put 416 nm landings at every M5 strap under the added
+M8 straps. The next layout keeps the added straps but lays their stacks
+on every second tile strap only (the cut counts stay above the grid
+tool's), adds slew repair to the ECO stage, and reads the relay B region
+in the congestion map before detailed routing.
