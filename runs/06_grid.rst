@@ -174,7 +174,7 @@ Of the 14 pins over the slew limit, 8 are inputs of relay B registers in
 the channels between the tiles, and the worst clock slew is on a relay B
 leaf net too. Those registers' buses cross the tiles on M6, where the
 stacks of this run put 416 nm landings at every M5 strap under the added
-M8 straps. The next layout keeps the added straps but lays their stacks
-on every second tile strap only (the cut counts stay above the grid
-tool's), adds slew repair to the ECO stage, and reads the relay B region
-in the congestion map before detailed routing.
+M8 straps. This is a reading of the reports, not yet tested. The next
+layout checks it in the congestion map of the relay B region before
+detailed routing, leaves M6 tracks there for the relay buses while the cut
+counts stay above the grid tool's, and adds slew repair to the ECO stage.
