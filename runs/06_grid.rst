@@ -165,7 +165,9 @@ check fails as above.
 6. Second draw of DRC windows
 =============================
 
-Not yet read when this record was written.
+``signoff run signoff/ithaca_fpa.toml --only drc --seed 2`` on the same
+layout passes DRC on another draw of 602 windows: no marker of any judged
+rule, so the via stacks are clean on both draws.
 
 7. Next steps
 =============

@@ -28,7 +28,7 @@ against the top's 2.25% share), after the supply via stacks into the tiles
 and SRAMs were rebuilt to the kit's rules and a second M8 strap was laid
 over every macro. DRC now passes: none of the run 05 rules (M6.W.2,
 M6.W.3, V6.S.1-2-3) has a marker in the 602 windows that the deck drew,
-nor does any other judged rule; a second draw (`--seed 2`) is being run.
+nor does any other judged rule; a second draw (`--seed 2`, 602 windows) passes too.
 In the verdict line, ir and drc show as failed only because their run 05
 rows still stood in `signoff/pending` ("nothing fails under the pending
 row"); the rows are now removed. Two checks fail that passed in run 05, on
@@ -67,8 +67,6 @@ records are in `runs/`, with excerpts of the sign-off reports in
 
 ## Open items
 
-- Top-level DRC of run 06 passes on the deck's first draw of windows
-  (602 of 3,009); the second draw is not yet read.
 - Top-level electrical and clocks checks (new in run 06): 14 pins over the
   slew limit on long wires, port skew of the `clk` port registers 1.5 ps
   over its bound, and clock slew on one relay's leaf net at the typical
