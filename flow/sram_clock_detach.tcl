@@ -15,3 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 40 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net."
+
+# The tree's leaf buffers and the repair's buffers keep the fence that they
+# are put in.
+source [file join [file dirname [info script]] fence_buffers.tcl]

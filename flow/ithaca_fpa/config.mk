@@ -66,6 +66,8 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT      = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# Buffers that repair puts inside a fence are legalized inside it
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/fence_buffers.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
