@@ -9,7 +9,7 @@
 LAYOUT_TOOL     ?= /usr/local/bin/laypnr
 BUILD           ?= build
 LAYOUT_BUILD    ?= $(abspath $(BUILD))
-LAYOUT_THREADS  ?= 4
+LAYOUT_THREADS  ?= 8
 LAYOUT_CPUS     ?=
 TILES           ?= 12
 TILE_NETLIST    ?= $(LAYOUT_BUILD)/fpa_tile/synth.v

@@ -6,3 +6,6 @@
 # tiles against crosstalk, which no limit of the specification asks for,
 # and overflow the channels with the buffers.
 set_signoff_parts -noise_cures 0
+
+# The repair's buffers keep the fence that they are put in.
+source [file join [file dirname [info script]] .. flow fence_buffers.tcl]
