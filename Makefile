@@ -81,22 +81,21 @@ layout: synth-tile synth-top
 
 # Every level from the RTL to GDS, then the sign-off of each level and the
 # project's own checks. The bump feed points follow the top's straps. The
-# two levels' sign-off runs go side by side; by default each records its
-# figures in runs/signoff.csv. SIGNOFF_FLAGS=--release applies the release
-# bars instead, which compare the figures with that record.
-SIGNOFF_OUT   := $(BUILD)/signoff
-SIGNOFF_FLAGS ?= --record
+# tile's sign-off runs first, since the top's levels check reads its
+# verdict on the same GDS. By default each run records its figures in
+# runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars
+# instead, which compare the figures with that record.
+SIGNOFF_OUT     := $(BUILD)/signoff
+SIGNOFF_FLAGS   ?= --record
+SIGNOFF_THREADS ?= 14
 
 signoff: layout
 	python3 flow/bumps.py $(BUILD)/ithaca_fpa/final.def --out $(BUILD)/ithaca_fpa/power.toml
 	cmp -s $(BUILD)/ithaca_fpa/power.toml signoff/ithaca_fpa.power.toml || \
 	  { echo "signoff/ithaca_fpa.power.toml differs from the final layout's straps"; exit 1; }
-	@mkdir -p $(SIGNOFF_OUT); failed=0; \
-	signoff run signoff/fpa_tile.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fpa_tile \
-	  > $(SIGNOFF_OUT)/fpa_tile.log 2>&1 & tile=$$!; \
-	signoff run signoff/ithaca_fpa.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ithaca_fpa || failed=1; \
-	wait $$tile || failed=1; \
-	cat $(SIGNOFF_OUT)/fpa_tile.log; \
+	@failed=0; \
+	signoff run signoff/fpa_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fpa_tile || failed=1; \
+	signoff run signoff/ithaca_fpa.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ithaca_fpa || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	exit $$failed
 
