@@ -63,10 +63,11 @@ R8     A ring reset could start or tear an       medium    The copy completes wi
 R9     Two scan chains of 2,000 flops cannot     medium    Four tile chains, with the count    The floorplan check (four tile chains of
        hold the tile                                       confirmed at the first synthesis    at most 2,000 flops) and ``make
                                                                                                check-scan`` (4 chains of 1,646 to 1,647
-                                                                                               shift in run 05)
+                                                                                               shift in run 07)
 R10    The top misses its IR share with one      high      0.75% in the tile and 2.25% at the  The sign-off IR check of ``ithaca_fpa``.
-       feed point a bump                                   top, bumps as 16 um pads, wider M8  It fails in run 05 (2.58% on VSS) and
-                                                           and M9 over the banks               stands in the pending list
+       feed point a bump                                   top, bumps as 16 um pads, wider M8  It failed in run 05 (2.58% on VSS) and
+                                                           and M9 over the banks               passes from run 06 on (1.68% in
+                                                                                               run 07)
 R11    Registers on every macro pin overran the  medium    Shared write and address            Cell count by unit in run 01, the hold
        top's cell count                                    registers, and one read register    buffer count in run 03 (612), and the
                                                            after the bank mux                  sign-off size check

@@ -11,9 +11,10 @@ Ithaca-FPA release 1.0
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
 under the top, ten SRAMs) to chip integration. Placement and hook-up are
-given in the integration notes (Ithaca-FPA integration notes). Figures
-marked (run 05) are those of run 05 and are replaced by the final run's.
-The block is not signed off at run 05 (section 4).
+given in the integration notes (Ithaca-FPA integration notes). The
+figures below are those of run 07. Both levels give SIGNOFF PASS on that
+layout, but the release bars (``signoff run --release``) have not been
+run, so release 1.0 is not yet made (section 4).
 
 2. Views
 ========
@@ -41,30 +42,33 @@ Manifest                    every file of the hand-off with its checksum
 3. Figures
 ==========
 
-The main figures are given in the following table.
+The main figures are given in the following table. They come from the
+layout of run 07, built by ``make signoff`` from a clean checkout of
+commit ``5779886``.
 
 ==============================  ======================  ====================
-Figure                          Specification           Release 1.0
+Figure                          Specification           Run 07
 ==============================  ======================  ====================
-Compute clock, slow corner      941 ps                  +19.2 ps (run 05)
-Hold, fast corner               8 ps uncertainty        +3.8 ps (run 05)
-Skew through the hierarchy      at most 100 ps          81.7 ps (run 05)
-Static IR drop, top             2.25% share             2.58% (run 05)
-Static IR drop, tile            0.75% share             0.16% (run 05)
-DRC, top                        no rule beyond a stock  3 rules (run 05)
-                                block's
-Cells, total                    about 450,000           508,443 (run 04)
-pass_cycles                     at most 6,600           6,366 (run 05)
+Compute clock, slow corner      941 ps                  +16.6 ps setup slack
+Hold, fast corner               8 ps uncertainty        +5.4 ps
+Skew through the hierarchy      at most 100 ps          73.5 ps
+Static IR drop, top             2.25% share             1.58% VDD, 1.68% VSS
+Static IR drop, tile            0.75% share             0.16%
+DRC, top                        no rule beyond a stock  none, on the drawn
+                                block's                 windows
+Cells, total                    about 450,000           511,161 routed
+pass_cycles                     at most 6,600           6,366
 Power, workload                 none                    345 mW, estimate
-                                                        (run 05)
-Sign-off, tile / top            SIGNOFF PASS            PASS / FAIL (run 05)
+Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
 4. Open items
 =============
 
-At run 05 the top fails static IR drop and DRC in the supply via stacks
-from M8 down to M5. The SRAMs have typical views and no layout, so timing
+The top's sign-off passed when run again after the tile's, in the build
+of the clean run, and the release bars have not been applied. The hand-off
+pin check fails on the 390 stream pins that stand 0.1 um inside the
+notch's edges. The SRAMs have typical views and no layout, so timing
 through them, power and IR drop are estimates. The full list, with what
 each item means for the chip, is in the integration notes (Ithaca-FPA
 integration notes, section 11).

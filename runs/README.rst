@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder. The figures
 are at the slow corner with 5% derates and 25 ps of setup uncertainty,
 from the commit that each record names. Hold is at the fast corner. DRC
 is the router's violation count for routed runs and the sign-off deck's
-verdict for run 05, where the top's 145,384 markers lie in three rules.
+verdict for sign-off rows (run 05: 145,384 markers in three rules). The
+routed row of run 07 gives the flow's own slack after the ECO stage.
 
 The runs are listed in the following table.
 
@@ -29,4 +30,7 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 06   tile, sign-off, freeze      eac93a3      +30.5     0          +7.9      n/a       0      5,409
 06   top, routed                 670c347      +18.8     0          +5.6      8 edges   0      n/a
 06   top, sign-off               670c347      +26.7     0          +5.4      n/a       open   n/a
+07   tile, sign-off, clean       5779886      +30.5     0          +7.9      1 edge    0      5,409
+07   top, routed, clean          5779886      +10.2     0          +5.7      2 edges   0      n/a
+07   top, sign-off               5779886      +16.6     0          +5.4      n/a       pass   10,545
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

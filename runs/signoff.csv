@@ -15,16 +15,16 @@ fpa_tile,timed_endpoints,26630
 fpa_tile,wire_length_um,151611
 ithaca_fpa,bench_pass_cycles,6366
 ithaca_fpa,bench_stall_pct,19
-ithaca_fpa,cell_area_um2,10551.2
+ithaca_fpa,cell_area_um2,10545.3
 ithaca_fpa,core_area_um2,289655
 ithaca_fpa,die_area_um2,294336
 ithaca_fpa,excepted_endpoints,336
 ithaca_fpa,exceptions,10
-ithaca_fpa,hold_slack_ns,0.005359
+ithaca_fpa,hold_slack_ns,0.005401
 ithaca_fpa,max_delays_ns,30.941
 ithaca_fpa,period_ns,0.941
-ithaca_fpa,power_mw,346.143
-ithaca_fpa,setup_slack_ns,0.026672
+ithaca_fpa,power_mw,345.428
+ithaca_fpa,setup_slack_ns,0.016633
 ithaca_fpa,synth_cells,53270
 ithaca_fpa,timed_endpoints,66202
-ithaca_fpa,wire_length_um,1.50302e+06
+ithaca_fpa,wire_length_um,1.37586e+06

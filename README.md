@@ -17,74 +17,65 @@ ring on its own clock carries the pass parameters.
 
 The picture is the routed top level: an L-shaped die with the notch at the
 upper right, six tiles in each arm and the eight particle SRAMs in the hub.
-It was made by `make layout-pictures` from the layout of run 06.
+It was made by `make layout-pictures` from the layout of run 07.
 
 ## Status
 
-The design is **not signed off**. `fpa_tile` gives SIGNOFF PASS (run 06,
-against the limits at RTL freeze). The top level `ithaca_fpa` of run 06
-gives SIGNOFF FAIL. Static IR drop now passes (1.59% VDD, 1.68% VSS
-against the top's 2.25% share), after the supply via stacks into the tiles
-and SRAMs were rebuilt to the kit's rules and a second M8 strap was laid
-over every macro. DRC now passes: none of the run 05 rules (M6.W.2,
-M6.W.3, V6.S.1-2-3) has a marker in the 602 windows that the deck drew,
-nor does any other judged rule; a second draw (`--seed 2`, 602 windows) passes too.
-In the verdict line, ir and drc show as failed only because their run 05
-rows still stood in `signoff/pending` ("nothing fails under the pending
-row"); the rows are now removed. Two checks fail that passed in run 05, on
-this layout's clock tree and long wires: electrical (14 pins over the 320
-ps slew limit at the slow corner) and clocks (port skew 48.5 ps against
-47.05 ps, clock slew 73.7 ps at the typical corner on one relay's leaf
-net). All stand in `signoff/pending` with their cause. The project's skew
-check through the hierarchy fails too (117 ps slow against 100 ps, from
-the top's own registers); the other project checks pass.
+Both levels give SIGNOFF PASS on the layout of run 07: `fpa_tile` in the
+clean `make signoff` run of commit `5779886`, and `ithaca_fpa` in a second
+run of its sign-off in that build, after the tile's. In the clean run the
+two sign-off runs went side by side, and the top failed its levels check
+alone, because the tile's verdict on the same GDS did not exist yet. The
+Makefile now runs the tile first (commit `8127281`), and a clean
+`make signoff` of that order has not been run yet. Every project check
+passes on this layout. `signoff/pending` is empty. The record is
+`runs/07_closure.rst`, with excerpts of the reports in `runs/excerpts/`.
 
-The figures below come from the runs named in the last column; the
-records are in `runs/`, with excerpts of the sign-off reports in
-`runs/excerpts/`. Figures marked run 06 come from the layout of commit
-`670c347` (tile unchanged since run 04, RTL at commit `8815030`).
+The figures below come from the runs named in the last column. Figures
+marked run 07 come from the layout built by the clean run of commit
+`5779886` (RTL at commit `8815030`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner | 941 ps (1.0625 GHz), SS 0.63 V 100 C | setup slack tile +30.5 ps, top +26.7 ps (by the tile's Liberty view) | sign-off, run 06 |
-| Hold, fast corner | 8 ps uncertainty | hold slack tile +7.9 ps, top +5.4 ps | sign-off, run 06 |
-| Flat timing into the tiles | every path from the root registers | every hop met: worst +52.6 ps setup slow, +30.2 ps hold fast | `make check-flat-timing`, run 06 |
-| Skew through the hierarchy | at most 100 ps | **117.0 ps slow, 106.4 ps fast** (open); tiles 17.9 ps each | `make check-skew`, run 06 |
+| Compute clock, slow corner | 941 ps (1.0625 GHz), SS 0.63 V 100 C | setup slack tile +30.5 ps, top +16.6 ps (by the tile's Liberty view) | sign-off, run 07 |
+| Hold, fast corner | 8 ps uncertainty | hold slack tile +7.9 ps, top +5.4 ps | sign-off, run 07 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +154.6 ps setup slow, +31.7 ps hold fast | `make check-flat-timing`, run 07 |
+| Skew through the hierarchy | at most 100 ps | 73.5 ps slow, 57.7 ps fast | `make check-skew`, run 07 |
+| Port skew and clock slew, top | 47.05 ps, 60 ps | 22.5 ps (slow), 30.1 ps (typical) | sign-off, run 07 |
 | Tiles | 12 to 16 | 12 | run 01 |
-| Cells, tile | 54,000 planned (1.5 x allowed in synthesis) | 32,922 synthesized, 36,433 routed | run 01, run 04 |
-| Cells, top's own | 106,000 planned, corrected at RTL freeze (1.5 x allowed in synthesis) | 53,292 synthesized, 73,863 routed | run 06 |
+| Cells, tile | 54,000 planned (1.5 x allowed in synthesis) | 32,922 synthesized, 36,433 routed | run 01, run 07 |
+| Cells, top's own | 106,000 planned, corrected at RTL freeze (1.5 x allowed in synthesis) | 53,270 synthesized, 73,965 routed | run 07 |
 | pass_cycles | at most 6,600 | 6,366 | bench `test=workload` |
 | Stall run bit-identical | required | passes at 19% stall cycles | bench `test=stall` |
-| Die area | tile at most 9,612.2 um^2, top at most 294,337 um^2 | tile 9,612.15 um^2; top 294,336 um^2 (bounding rectangle) | sign-off, run 06 |
+| Die area | tile at most 9,612.2 um^2, top at most 294,337 um^2 | tile 9,612.15 um^2; top 294,336 um^2 (bounding rectangle) | sign-off, run 07 |
 | Utilization, tile | 60% | 59.0% routed | run 04 |
 | Channels between tiles | at most 12 um | 8.2 to 10.8 um | `tests/check_floorplan.py`, run 04 |
-| SLVT share | at most 25% | tile 11.1%, top 16.2% | `make check-vt`, run 06 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.16%; top 1.59% VDD, 1.68% VSS | sign-off, run 06 |
-| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 8 chains; all shift | `make check-scan`, run 06 |
-| Resets | minimum lengths | four-state and random-start runs pass, each reset alone and both | `make check-reset-x`, `make check-reset-random` |
-| Relay hops | at most 220 um | at most 202.8 um | `make check-relays`, run 06 |
-| Power, workload | none | tile 19.2 mW; top 346 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 06 |
+| SLVT share | at most 25% | tile 11.1%, top 11.4% | `make check-vt`, run 07 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.16%; top 1.58% VDD (11.1 mV), 1.68% VSS (11.8 mV) | sign-off, run 07 |
+| DRC | no rule beyond a stock block's | none, on 602 drawn windows | sign-off, run 07 |
+| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 8 chains; all shift | `make check-scan`, run 07 |
+| Resets | minimum lengths | four-state and random-start runs pass, each reset alone and both | `make check-reset-x`, `make check-reset-random`, run 07 |
+| Relay hops | at most 220 um | at most 220 um, 0 faults | `make check-relays`, run 07 |
+| Power, workload | none | tile 19.2 mW; top 345 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 07 |
+| CI | about 20 minutes | 1,288 s on the landing of commit `bbe63f5` | CI |
 
 ## Open items
 
-- Top-level electrical and clocks checks (new in run 06): 14 pins over the
-  slew limit on long wires, port skew of the `clk` port registers 1.5 ps
-  over its bound, and clock slew on one relay's leaf net at the typical
-  corner (`signoff/pending`). The next step is slew repair in the ECO
-  stage and a look at the top's tree, whose own registers spread 117 ps.
-- Global routing of the top ends 8 edges over the reserved capacity (free
-  real tracks, detailed routing clean), and the tile's one edge beside its
-  left pin column remains (run 06, section 3).
-- The top's margins are thin: setup +26.7 ps at the slow corner (the
-  predictor's multiplier stages) and hold +5.4 ps at the fast corner.
+- A clean `make signoff` with the tile's sign-off ahead of the top's
+  (commit `8127281`) has not been run. `signoff run --release` has not
+  been run either, so release 1.0 is not made.
+- Global routing of the top ends 2 edges over the adjusted capacity, at
+  the relay B fences, and the tile's one edge beside its left pin column
+  remains (free real tracks, detailed routing clean at both levels).
+- The top's margins are thin: setup +16.6 ps at the slow corner and hold
+  +5.4 ps at the fast corner.
 - The sign-off's IR model joins each tile's current at the middle of its
-  24 M5 straps; 90% of run 05's drop was the M5 run to that point. The
-  figures above are the sign-off's; the tile's own drop (0.16%) is its own.
+  24 M5 straps (run 06, section 2). The figures above are the sign-off's;
+  the tile's own drop (0.16%) is its own.
 - `make handoff` builds every view, but its pin check fails on the top:
   the 390 stream pins stand 0.1 um inside the notch's edges, because the
-  router takes the notch for an obstruction. Release 1.0 is not made.
-- `make signoff` from a clean checkout and CI with coverage have not been
-  run on this layout; CI last passed in 1,193 s at commit `e380a5f`.
+  router takes the notch for an obstruction. It has not been run on the
+  layout of run 07.
 - Four mutants of the top and eight of the tile survive the bench (the
   sign-off's bars are met at both levels). Three of the top's are judged
   unreachable through the ports: a counter bit whose check is redundant,
@@ -97,8 +88,8 @@ records are in `runs/`, with excerpts of the sign-off reports in
   pins.
 - The sign-off's RTL comparison of the tile rests on random cycles for
   365 of 19,890 compare points (the multipliers' products).
-- The integration notes (`doc/integration.rst`) still quote run 05's
-  sign-off figures where they are marked so.
+- The integration notes (`doc/integration.rst`) quote run 05's figures
+  where they are marked so.
 
 ## Building
 
