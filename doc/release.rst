@@ -12,42 +12,54 @@ Ithaca-FPA release 1.0
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
 under the top, ten SRAMs) to chip integration. Placement and hook-up are
 given in the integration notes (Ithaca-FPA integration notes). The
-figures below are those of run 07. Both levels give SIGNOFF PASS on that
-layout, but the release bars (``signoff run --release``) have not been
-run, so release 1.0 is not yet made (section 4).
+release is built from commit ``6a6399a``: one ``make signoff`` from a
+clean checkout of it with an empty build folder (run 08) gives SIGNOFF
+PASS at both levels with every project check passing, and
+``signoff run --release`` then gives SIGNOFF PASS at both levels on the
+same layout. The release commit, tagged ``v1.0``, changes only documents
+and run records against commit ``6a6399a``.
 
 2. Views
 ========
 
-``make handoff`` builds every view from the layouts of both levels. The
-views are listed in the following table.
+``make handoff`` builds every view of both levels from their final
+layouts into ``build/handoff/``, with a manifest of checksums that names
+the commit. It was run on the layout of run 08. The views are listed in
+the following table.
 
 ==========================  ================================================
 View                        Contents
 ==========================  ================================================
-GDS                         the top with the tiles merged, the SRAMs
-                            without layout
-LEF                         abstract of the top
-Liberty                     slow, fast and typical corners of the top
-Netlists                    with and without supply connections
-SPEF                        one for each extraction corner
+GDS                         the tile's own, and the top with the tiles
+                            merged and the SRAMs as empty abstracts
+LEF                         abstract of each level
+Liberty                     slow, fast and typical views of each level,
+                            from the routed layout with its parasitics
+Netlists                    each level with and without supply connections
+SPEF                        each level, one for each extraction corner
 SDC                         standalone, one for each mode (functional and
-                            scan shift)
-DEF                         the routed top
+                            scan shift), for each level
+DEF                         each routed level
 Floorplan and grid scripts  the floorplan generator's output and the power
-                            grid scripts of both levels
-Manifest                    every file of the hand-off with its checksum
+                            grid scripts of each level, as they ran
+Manifest                    every file of a level's hand-off with its
+                            checksum and the commit
 ==========================  ================================================
+
+The read-back checks of ``make handoff`` passed on run 08's layout except
+one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
+0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
+the three corners, and the GDS and DEF read back with their cells and
+outlines. The top's LEF pin check fails (section 4).
 
 3. Figures
 ==========
 
-The main figures are given in the following table. They come from the
-layout of run 07, built by ``make signoff`` from a clean checkout of
-commit ``5779886``.
+The main figures are given in the following table. They come from run
+08, ``make signoff`` from a clean checkout of commit ``6a6399a``.
 
 ==============================  ======================  ====================
-Figure                          Specification           Run 07
+Figure                          Specification           Run 08
 ==============================  ======================  ====================
 Compute clock, slow corner      941 ps                  +16.6 ps setup slack
 Hold, fast corner               8 ps uncertainty        +5.4 ps
@@ -56,19 +68,22 @@ Static IR drop, top             2.25% share             1.58% VDD, 1.68% VSS
 Static IR drop, tile            0.75% share             0.16%
 DRC, top                        no rule beyond a stock  none, on the drawn
                                 block's                 windows
-Cells, total                    about 450,000           511,161 routed
+Cells, all levels               about 450,000           448,258 synthesized,
+                                                        511,161 routed
 pass_cycles                     at most 6,600           6,366
 Power, workload                 none                    345 mW, estimate
 Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
+Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
 4. Open items
 =============
 
-The top's sign-off passed when run again after the tile's, in the build
-of the clean run, and the release bars have not been applied. The hand-off
-pin check fails on the 390 stream pins that stand 0.1 um inside the
-notch's edges. The SRAMs have typical views and no layout, so timing
-through them, power and IR drop are estimates. The full list, with what
-each item means for the chip, is in the integration notes (Ithaca-FPA
-integration notes, section 11).
+The hand-off's pin check fails on the top's 390 stream pins, which stand
+0.1 um inside the notch's edges, so the chip's router must reach 0.1 um
+into the outline there. Global routing ends two edges over the reserved
+capacity at the top and one at the tile, with detailed routing clean. The
+SRAMs have typical views and no layout, so timing through them, power and
+IR drop are estimates. The full list, with what each item means for the
+chip, is in the integration notes (Ithaca-FPA integration notes, section
+11).

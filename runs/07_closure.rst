@@ -176,7 +176,7 @@ hop inside relay B (+5.4 ps).
   PASS came out as above, and its top's sign-off was killed for memory
   (two top sign-off runs at once, 16.6 GB in the one killed). Its project
   checks passed. A clean run of that commit with the machine to itself
-  has not been made.
+  has not been made in this run. Run 08 made it.
 - Global routing ends 2 edges over the adjusted capacity at the top, at
   the relay B fences (section 3), and 1 edge at the tile's left pin column
   (run 04). Detailed routing is clean at both levels. No attempt aimed at

@@ -11,7 +11,8 @@ are at the slow corner with 5% derates and 25 ps of setup uncertainty,
 from the commit that each record names. Hold is at the fast corner. DRC
 is the router's violation count for routed runs and the sign-off deck's
 verdict for sign-off rows (run 05: 145,384 markers in three rules). The
-routed row of run 07 gives the flow's own slack after the ECO stage.
+routed rows of runs 07 and 08 give the flow's own slack after the ECO
+stage.
 
 The runs are listed in the following table.
 
@@ -33,4 +34,9 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 07   tile, sign-off, clean       5779886      +30.5     0          +7.9      1 edge    0      5,409
 07   top, routed, clean          5779886      +10.2     0          +5.7      2 edges   0      n/a
 07   top, sign-off               5779886      +16.6     0          +5.4      n/a       pass   10,545
+08   tile, sign-off, clean       6a6399a      +30.5     0          +7.9      1 edge    0      5,409
+08   top, routed, clean          6a6399a      +10.2     0          +5.7      2 edges   0      n/a
+08   top, sign-off, clean        6a6399a      +16.6     0          +5.4      n/a       pass   10,545
+08   tile, release bars          6a6399a      +30.5     0          +7.9      n/a       pass   5,409
+08   top, release bars           6a6399a      +16.6     0          +5.4      n/a       pass   10,545
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
