@@ -145,14 +145,18 @@ HANDOFF_NOTE_srams     = The SRAMs (fakeram7_256x256 and fakeram_256x64) are the
 HANDOFF_PDN_fpa_tile   = pdn_tile.tcl
 HANDOFF_PDN_ithaca_fpa = pdn_top.tcl pdn_post.tcl pdn_banks.tcl pdn_stacks.tcl
 
-.PHONY: handoff handoff-views handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top
+.PHONY: handoff handoff-views handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top \
+        handoff-check-damaged
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 handoff: handoff-views
-	$(handoff_make) handoff-check
+	@failed=0; \
+	$(handoff_make) handoff-check || failed=1; \
+	$(handoff_make) handoff-check-damaged || failed=1; \
+	exit $$failed
 
 handoff-views:
 	$(handoff_make) handoff-tile
@@ -229,4 +233,45 @@ handoff-check-top:
 	( $(call handoff_layout,ithaca_fpa,$(HANDOFF_TOP_LEFS) --child fpa_tile --count $(HANDOFF_TILES)) ) \
 	  > $(HANDOFF_OUT)/check/ithaca_fpa/layout.txt 2>&1 || failed=1; \
 	cat $(addprefix $(HANDOFF_OUT)/check/ithaca_fpa/,timing.txt pins.txt layout.txt); \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Read-back checks on damaged views
+# ----------------------------------------------------------------------------
+
+# Each check must fail on a damaged copy of a view that it passes: the
+# tile's slow-corner SPEF with every capacitance tripled, the tile's LEF
+# with one signal pin moved 1 um off its place, and the top's DEF with one
+# tile moved 1 um. A crash or a missing verdict fails this target too.
+HANDOFF_DAMAGED      = $(HANDOFF_OUT)/damaged
+
+# $(call handoff_expect_fail,NAME,VERDICT,COMMAND)
+handoff_expect_fail  = ( $(3) ) > $(HANDOFF_DAMAGED)/$(1).txt 2>&1; status=$$?; \
+                       if [ $$status = 1 ] && grep -q '$(2) FAIL' $(HANDOFF_DAMAGED)/$(1).txt; then \
+                         echo "damaged $(1): the check failed, as it must"; \
+                       else \
+                         echo "damaged $(1): the check did not fail (exit $$status)"; tail -5 $(HANDOFF_DAMAGED)/$(1).txt; failed=1; \
+                       fi
+
+handoff-check-damaged:
+	@mkdir -p $(HANDOFF_DAMAGED) && failed=0; \
+	$(handoff_python) $(CURDIR)/flow/handoff/damage.py spef-scale \
+	  $(call handoff_views,fpa_tile)/spef/fpa_tile_SS.spef $(HANDOFF_DAMAGED)/fpa_tile_SS.spef || exit 1; \
+	$(handoff_python) $(CURDIR)/flow/handoff/damage.py lef-shift \
+	  $(call handoff_views,fpa_tile)/lef/fpa_tile.lef $(HANDOFF_DAMAGED)/fpa_tile.lef || exit 1; \
+	$(handoff_python) $(CURDIR)/flow/handoff/damage.py def-move --master fpa_tile \
+	  $(call handoff_views,ithaca_fpa)/def/ithaca_fpa.def $(HANDOFF_DAMAGED)/ithaca_fpa.def || exit 1; \
+	HANDOFF_CORNER=SS HANDOFF_LIBS_SS="$(call handoff_libs,fpa_tile,SS,$(HANDOFF_CHECK_LIBS))" \
+	  HANDOFF_DESIGN=fpa_tile HANDOFF_NETLIST=$(call handoff_views,fpa_tile)/netlist/fpa_tile.v \
+	  HANDOFF_SPEF=$(HANDOFF_DAMAGED)/fpa_tile_SS.spef HANDOFF_SDC=$(call handoff_views,fpa_tile)/sdc/fpa_tile_func.sdc \
+	  $(handoff_run) sta -no_splash -exit $(CURDIR)/flow/handoff/read_timing.tcl \
+	  > $(HANDOFF_DAMAGED)/timing_func_SS.log 2>&1 || exit 1; \
+	$(call handoff_expect_fail,timing,timing read-back,$(handoff_python) $(CURDIR)/flow/handoff/compare_timing.py \
+	  --report $(HANDOFF_SIGNOFF)/fpa_tile/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	  func:SS:$(HANDOFF_DAMAGED)/timing_func_SS.log); \
+	$(call handoff_expect_fail,pins,pins,$(handoff_python) $(CURDIR)/flow/handoff/check_pins.py \
+	  --lef $(HANDOFF_DAMAGED)/fpa_tile.lef --gds $(call handoff_views,fpa_tile)/gds/fpa_tile.gds --cell fpa_tile --supply-layer M5); \
+	$(call handoff_expect_fail,layout,layout,$(handoff_python) $(CURDIR)/flow/handoff/check_layout.py \
+	  --gds $(call handoff_views,ithaca_fpa)/gds/ithaca_fpa.gds --def $(HANDOFF_DAMAGED)/ithaca_fpa.def \
+	  --cell ithaca_fpa --lefs $(HANDOFF_TOP_LEFS) --child fpa_tile --count $(HANDOFF_TILES)); \
 	exit $$failed
