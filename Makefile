@@ -117,7 +117,8 @@ help:
 	  layout         "both levels from synthesis to GDS, tile first" \
 	  signoff        "layout, the sign-off of both levels and the project checks" \
 	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing" \
-	  handoff        "hand-off views of both levels into $(BUILD)/handoff, then their read-back checks" \
+	  handoff        "hand-off views of both levels into $(BUILD)/handoff, their read-back checks, and those on damaged views" \
 	  handoff-check  "read-back checks of the hand-off views" \
+	  handoff-check-damaged "the read-back checks on damaged copies of views, each of which must fail" \
 	  ci             "the CI sequence" \
 	  help           "this list"

@@ -50,7 +50,10 @@ The read-back checks of ``make handoff`` passed on run 08's layout except
 one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
 0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
 the three corners, and the GDS and DEF read back with their cells and
-outlines. The top's LEF pin check fails (section 4).
+outlines. The top's LEF pin check fails (section 4). Each of these
+checks fails on a damaged copy of a view (a SPEF with tripled
+capacitances, a LEF pin moved off its place, a DEF with a tile moved),
+as ``make handoff-check-damaged`` shows.
 
 3. Figures
 ==========

@@ -121,6 +121,27 @@ LEF pins against the GDS            pass, 585 signal      **fail**: 390 faults
 Layout (GDS and DEF read back)      pass                  pass
 ==================================  ====================  ====================
 
+Each read-back check was then run once on a damaged copy of a view that
+it passes, by ``make handoff-check-damaged`` (added after the release
+runs, and now part of ``make handoff``), on the views of this layout.
+Each failed, as it must (``runs/excerpts/handoff_run08.txt``):
+
+==================================  ==========================================
+Damaged view                        Verdict of the check
+==================================  ==========================================
+Tile's slow-corner SPEF, every      timing read-back FAIL: setup -376.49 ps
+capacitance times 3                 against +30.49 ps at func SS
+Tile's LEF, pin ``bc_drain`` moved  pins FAIL: 3 faults (no GDS shape, off the
+1 um in x and -1 um in y            outline, no GDS label inside it)
+Top's DEF, tile                     layout FAIL: tile placements differ
+``g_arm_tiles[0].g_tile[0]`` moved  between DEF and GDS
+1 um in x
+==================================  ==========================================
+
+With the timing tolerance raised to 100,000 ps, the target reported that
+the timing check did not fail on the damaged SPEF, and exited with an
+error.
+
 The top's pin check fails, as it did on the layout of run 06: the 390
 stream pins on the notch's edges (``res_data``, the reduction stream, and
 the others on those edges) stand 0.1 um inside the outline, for example

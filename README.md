@@ -132,7 +132,7 @@ the pictures.
 | `make layout` | both levels from synthesis to GDS, tile first |
 | `make sim` | every testbench run, in the simulator and in Verilator |
 | `make checks` | the project's own checks |
-| `make handoff` | the hand-off views of both levels and their read-back checks |
+| `make handoff` | the hand-off views of both levels, their read-back checks, and the same checks on damaged views, which must fail |
 | `make help` | every target |
 
 Build products go to `build/`, which may be a link to a cache folder.
