@@ -52,6 +52,46 @@ def read_lef_pins(path, macro):
     return size, pins
 
 
+def read_lef_obstructions(path, macro):
+    """Obstruction rectangles of the macro, by layer, in um."""
+    found = {}
+    inside = False
+    in_obstruction = False
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                inside = words[1] == macro
+            elif not inside:
+                continue
+            elif words[:1] == ["OBS"]:
+                in_obstruction = True
+            elif words[:1] == ["END"] and in_obstruction:
+                in_obstruction = False
+            elif in_obstruction and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif in_obstruction and words[:1] == ["RECT"]:
+                found.setdefault(layer, []).append([float(word) for word in words[1:5]])
+    return found
+
+
+def reachable(box, outline, blocked, reach):
+    """Whether a strip from one end of the pin to the outline, as wide as
+    the pin and at most reach long, is free of obstruction."""
+    ends = [db.Box(box.left - reach, box.bottom, box.left, box.top),
+            db.Box(box.right, box.bottom, box.right + reach, box.top),
+            db.Box(box.left, box.bottom - reach, box.right, box.bottom),
+            db.Box(box.left, box.top, box.right, box.top + reach)]
+    for strip in ends:
+        if (db.Region(strip) - outline).is_empty():
+            continue
+        inside = (db.Region(strip) & outline).sized(-1)
+        if (inside & blocked).is_empty():
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -61,6 +101,7 @@ def main():
     args = parser.parse_args()
 
     size, pins = read_lef_pins(args.lef, args.cell)
+    obstructions = read_lef_obstructions(args.lef, args.cell)
     layout = db.Layout()
     layout.read(args.gds)
     if not layout.has_cell(args.cell):
@@ -85,6 +126,11 @@ def main():
         raise SystemExit(f"{args.gds}: {args.cell} has no outline on {OUTLINE_LAYER[0]}/{OUTLINE_LAYER[1]}")
     outline = db.Region(cell.shapes(outline_layer)).merged()
     boundary = outline.edges()
+
+    blocked = {layer: db.Region([db.Box(round(left / dbu), round(bottom / dbu), round(right / dbu), round(top / dbu))
+                                 for left, bottom, right, top in rects]).merged()
+               for layer, rects in obstructions.items()}
+    reach = round(0.5 / dbu)
 
     faults = []
     width = outline.bbox().width() * dbu
@@ -114,6 +160,9 @@ def main():
                 faults.append(f"{name}: no {layer} pin shape at {left} {bottom} {right} {top} in the GDS")
             if not supply and boundary.interacting(db.Region(box)).is_empty():
                 faults.append(f"{name}: {layer} shape at {left} {bottom} {right} {top} is not on the outline")
+                if not reachable(box, outline, blocked.get(layer, db.Region()), reach):
+                    faults.append(f"{name}: {layer} shape at {left} {bottom} {right} {top} is shut in "
+                                  f"by the LEF's obstruction")
         if not supply:
             placed = labels.get(name, [])
             inside = [metal for metal, point in placed
@@ -132,6 +181,14 @@ def main():
         print(f"FAULT {fault}")
     if len(faults) > 50:
         print(f"FAULT and {len(faults) - 50} more")
+    classes = {}
+    for fault in faults:
+        kind = fault.split(": ", 1)[-1]
+        kind = "not on the outline" if kind.endswith("is not on the outline") else \
+               "shut in by the obstruction" if kind.endswith("by the LEF's obstruction") else "other"
+        classes[kind] = classes.get(kind, 0) + 1
+    if faults:
+        print("faults by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(classes.items())))
     if signal_count == 0 or supply_count == 0:
         faults.append("no signal or no supply pin")
         print("FAULT the LEF lacks signal or supply pins")

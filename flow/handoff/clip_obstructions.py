@@ -25,18 +25,75 @@ def read_die(path):
     return units, db.Region(db.Polygon(points))
 
 
+def read_pins(path, units):
+    """Signal pin shapes by layer, in database units."""
+    shapes = {}
+    pin = None
+    use = None
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                pin, use = words[1], "SIGNAL"
+            elif words[:1] == ["USE"] and pin is not None:
+                use = words[1]
+            elif words[:1] == ["LAYER"] and pin is not None:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and pin is not None and use == "SIGNAL":
+                box = db.Box(*[round(float(word) * units) for word in words[1:5]])
+                shapes.setdefault(layer, []).append((pin, box))
+            elif words[:2] == ["END", pin]:
+                pin = None
+    return shapes
+
+
+def channels(pins, die, reach, margin):
+    """For a pin that stops short of the outline, the strip between them on
+    the pin's layer, as wide as the pin and margin on either side. The
+    router keeps such pins back from the notch, and the obstruction over
+    the strip would shut them in."""
+    found = {}
+    for layer, shapes in pins.items():
+        for pin, box in shapes:
+            if not (db.Region(box) - die).is_empty():
+                continue
+            ends = [(db.Box(box.left - reach, box.bottom, box.left, box.top),
+                     db.Box(box.left - reach, box.bottom - margin, box.left, box.top + margin)),
+                    (db.Box(box.right, box.bottom, box.right + reach, box.top),
+                     db.Box(box.right, box.bottom - margin, box.right + reach, box.top + margin)),
+                    (db.Box(box.left, box.bottom - reach, box.right, box.bottom),
+                     db.Box(box.left - margin, box.bottom - reach, box.right + margin, box.bottom)),
+                    (db.Box(box.left, box.top, box.right, box.top + reach),
+                     db.Box(box.left - margin, box.top, box.right + margin, box.top + reach))]
+            for strip, channel in ends:
+                beyond = db.Region(strip) - die
+                if beyond.is_empty() or beyond.area() == strip.area():
+                    continue
+                found.setdefault(layer, db.Region())
+                found[layer] += db.Region(channel) & die
+                found[layer].merge()
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--reach", type=float, default=0.5,
+                        help="um from a pin to the outline that still gets a channel")
+    parser.add_argument("--margin", type=float, default=0.04,
+                        help="um of channel beside the pin, the layer's end-of-line reach")
     args = parser.parse_args()
 
     units, die = read_die(args.design)
     pieces = [polygon.bbox() for polygon in die.decompose_convex_to_region().each()]
+    cuts = channels(read_pins(args.lef, units), die, round(args.reach * units), round(args.margin * units))
     clipped = 0
     lines = []
     in_obstruction = False
+    layer = None
     with open(args.lef) as lef:
         for line in lef:
             words = line.split()
@@ -44,12 +101,17 @@ def main():
                 in_obstruction = True
             elif words[:1] == ["END"] and in_obstruction:
                 in_obstruction = False
+            elif words[:1] == ["LAYER"] and in_obstruction:
+                layer = words[1]
             if not (in_obstruction and words[:1] == ["RECT"]):
                 lines.append(line)
                 continue
             indent = line[:len(line) - len(line.lstrip())]
             box = db.Box(*[round(float(word) * units) for word in words[1:5]])
-            parts = (db.Region(box) & die).decompose_convex_to_region()
+            kept = db.Region(box) & die
+            if layer in cuts:
+                kept -= cuts[layer]
+            parts = kept.decompose_convex_to_region()
             if parts.count() != 1 or next(parts.each()).bbox() != box:
                 clipped += 1
             for part in sorted(polygon.bbox() for polygon in parts.each()):
@@ -57,9 +119,12 @@ def main():
                 lines.append(indent + "RECT  " + " ".join(f"{value / units:g}" for value in values) + " ;\n")
 
     with open(args.out, "w") as out:
-        out.write("# Obstructions cut to the die outline by flow/handoff/clip_obstructions.py\n")
+        out.write("# Obstructions cut to the die outline, with a channel from each pin that\n"
+                  "# stops short of it, by flow/handoff/clip_obstructions.py\n")
         out.writelines(lines)
-    print(f"{args.out}: {clipped} obstruction rectangles cut to {len(pieces)} outline pieces")
+    strips = sum(region.count() for region in cuts.values())
+    print(f"{args.out}: {clipped} obstruction rectangles cut to {len(pieces)} outline pieces; "
+          f"{strips} pin channels on {', '.join(sorted(cuts)) or 'no layer'}")
 
 
 if __name__ == "__main__":
