@@ -53,6 +53,14 @@ layer from M1 to M9, and its stream pins stand 0.1 um back from the
 notch's edges. The floorplan check (``tests/check_floorplan.py``) holds the
 layout to this, and it passed on the top of run 08.
 
+The stream pins stand back because the router takes the notch for an
+obstruction: with the pins on the edge it left 780 spacing faults and
+shorts between them and the notch. The 0.1 um strip between each stream
+pin and the edge holds no metal of the block. The LEF's obstruction on
+M6 and M7 leaves a channel through that strip for each stream pin, as
+wide as the pin and 0.04 um on either side (0.112 um in all), so the
+chip's router reaches the pin from the notch along the pin's own axis.
+
 The block's own database also carries blockages on every routing and cut
 layer (V0 to Pad) over the notch, from 1 um clear of its two inner edges
 out to the bounding rectangle. They keep the block's own tools out of the
@@ -386,7 +394,8 @@ SRAM views                     typical only, no layout (section 10)
 Notch pins in the LEF view     the hand-off's pin check fails on the 390      (run 08)
                                stream pins, which stand 0.1 um inside the
                                notch's edges (section 2), so the chip's
-                               router must reach 0.1 um into the outline
+                               router must reach 0.1 um into the outline,
+                               through the channels that the LEF leaves
 ``scan_en`` change             not timed in either mode (section 9)
 Ring budgets                   the two 10 ns budgets take the whole ring
                                period between neighbors (section 8)

@@ -84,7 +84,9 @@ Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand
 0.1 um inside the notch's edges, so the chip's router must reach 0.1 um
-into the outline there. Global routing ends two edges over the reserved
+into the outline there, through channels that the LEF's obstruction
+leaves. Those channels were added to the LEF writer after the release
+runs, and do not change the layout. Global routing ends two edges over the reserved
 capacity at the top and one at the tile, with detailed routing clean. The
 SRAMs have typical views and no layout, so timing through them, power and
 IR drop are estimates. The full list, with what each item means for the

@@ -143,14 +143,45 @@ the timing check did not fail on the damaged SPEF, and exited with an
 error.
 
 The top's pin check fails, as it did on the layout of run 06: the 390
-stream pins on the notch's edges (``res_data``, the reduction stream, and
-the others on those edges) stand 0.1 um inside the outline, for example
+stream pins on the notch's edges (the write stream on M6, the result
+stream on M7) stand 0.1 um inside the outline, for example
 ``res_data[0]`` on M7 from y = 252.22 to 252.62 um where the notch's edge
 is at 252.72 um. The floorplan sets them back 0.1 um from the edge
 because, with the pins on the edge, the router left 390 violations at
-them (run 06, trial b). The check is not weakened; the item stays
-open (section 6), and the integration notes tell the chip's router to
-reach 0.1 um into the outline at these pins.
+them (run 06, trial b).
+
+One trial put them back on the edge (the floorplan's inset 0), in a
+scratch build from the final run's tile and synthesized top, on 8
+threads. The router left 780 violations: an end-of-line spacing fault
+and a short on M6 (259 each) or M7 (131 each) between each pin and the
+notch, which it counts as an obstruction, and it reported that no wire
+can mend them. Global routing of that build ended 11 edges over, at
+other places than the final run's. The inset stays, and the pin check's fault stays open.
+
+Reading the LEF for that fault showed a second one. The LEF's
+obstruction covered the whole L on every layer, so the 0.1 um strip
+between each stream pin and the notch lay under obstruction on the pin's
+own layer, and a chip router could not reach the pin. The GDS holds no
+M6 or M7 shape in that strip. After the release runs, the LEF writer
+(``flow/handoff/clip_obstructions.py``) was changed to leave a channel
+through the obstruction from each pin that stops short of the outline to
+the outline, on the pin's layer, as wide as the pin and 0.04 um on either
+side (the layers' end-of-line reach). The pin check gained a fault for a
+pin off the outline whose strip to the outline is obstructed. On run 08's
+views it gives:
+
+==================================  ==========================================
+LEF                                 Pin check of the top
+==================================  ==========================================
+Written before the change           780 faults: 390 not on the outline, 390
+                                    shut in by the obstruction
+Written after the change            390 faults: 390 not on the outline
+(``make handoff``, HANDOFF2)
+==================================  ==========================================
+
+The check is not weakened. The item stays open (section 6), and the
+integration notes tell the chip's router to reach the pins through these
+channels.
 
 5. Global routing
 =================

@@ -66,8 +66,10 @@ are those of run 07.
 - `make handoff` builds every view of both levels, but its pin check
   fails on the top: the 390 stream pins on the notch's edges stand 0.1 um
   inside the outline, where the floorplan puts them because the router
-  left 390 violations at pins on the edge (run 08, section 4). The chip's
-  router must reach 0.1 um into the outline there.
+  left 780 faults with the pins on the edge (run 08, section 4). The top's
+  LEF leaves a channel through its obstruction from each of these pins to
+  the outline, and the chip's router must reach 0.1 um into the outline
+  there.
 - Global routing of the top ends 2 edges over the adjusted capacity on
   M5, where the hop nets from relay A 0 into the upper arm's two relay B
   fences leave tile `g_arm_tiles[0].g_tile[1]` (run 08, section 5), and
