@@ -12,12 +12,15 @@ Ithaca-FPA release 1.0
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
 under the top, ten SRAMs) to chip integration. Placement and hook-up are
 given in the integration notes (Ithaca-FPA integration notes). The
-release is built from commit ``6a6399a``: one ``make signoff`` from a
-clean checkout of it with an empty build folder (run 08) gives SIGNOFF
-PASS at both levels with every project check passing, and
+release's layout is built from commit ``6a6399a``: one ``make signoff``
+from a clean checkout of it with an empty build folder (run 08) gives
+SIGNOFF PASS at both levels with every project check passing, and
 ``signoff run --release`` then gives SIGNOFF PASS at both levels on the
-same layout. The release commit, tagged ``v1.0``, changes only documents
-and run records against commit ``6a6399a``.
+same layout. The release commit, tagged ``v1.0``, changes only documents,
+run records and the hand-off scripts against commit ``6a6399a``, and
+none of the layout's inputs. Its hand-off views were built on run 08's
+layout with the hand-off scripts of commit ``0f82fc7``, which are the
+release commit's, and their manifests name that commit.
 
 2. Views
 ========
@@ -85,8 +88,7 @@ Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 The hand-off's pin check fails on the top's 390 stream pins, which stand
 0.1 um inside the notch's edges, so the chip's router must reach 0.1 um
 into the outline there, through channels that the LEF's obstruction
-leaves. Those channels were added to the LEF writer after the release
-runs, and do not change the layout. Global routing ends two edges over the reserved
+leaves. Global routing ends two edges over the reserved
 capacity at the top and one at the tile, with detailed routing clean. The
 SRAMs have typical views and no layout, so timing through them, power and
 IR drop are estimates. The full list, with what each item means for the

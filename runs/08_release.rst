@@ -106,8 +106,11 @@ layout.
 =================
 
 ``make handoff HANDOFF_CPUS=12-14`` was run on the final layout after the
-top's record run (8 min 12 s). It built every view of both levels, with a
-manifest naming commit ``6a6399a``, and ran the read-back checks:
+top's record run (8 min 12 s), and again with the hand-off scripts of
+commit ``0f82fc7`` (11 min 36 s, the views that the release hands over,
+whose manifests name that commit). Both times it built every view of
+both levels and ran the read-back checks, with the same results except
+for the top's LEF (below):
 
 ==================================  ====================  ====================
 Read-back check                     ``fpa_tile``          ``ithaca_fpa``
@@ -121,10 +124,11 @@ LEF pins against the GDS            pass, 585 signal      **fail**: 390 faults
 Layout (GDS and DEF read back)      pass                  pass
 ==================================  ====================  ====================
 
-Each read-back check was then run once on a damaged copy of a view that
-it passes, by ``make handoff-check-damaged`` (added after the release
-runs, and now part of ``make handoff``), on the views of this layout.
-Each failed, as it must (``runs/excerpts/handoff_run08.txt``):
+Each read-back check was also run on a damaged copy of a view that it
+passes, by ``make handoff-check-damaged`` (added after the release runs,
+and part of ``make handoff`` from then on), on the views of this layout.
+Each failed, as it must (``runs/excerpts/handoff_run08.txt``, from the
+second run):
 
 ==================================  ==========================================
 Damaged view                        Verdict of the check
@@ -176,7 +180,7 @@ LEF                                 Pin check of the top
 Written before the change           780 faults: 390 not on the outline, 390
                                     shut in by the obstruction
 Written after the change            390 faults: 390 not on the outline
-(``make handoff``, HANDOFF2)
+(``make handoff`` at ``0f82fc7``)
 ==================================  ==========================================
 
 The check is not weakened. The item stays open (section 6), and the
