@@ -21,13 +21,14 @@ It was made by `make layout-pictures` from the layout of run 08.
 
 ## Status
 
-Release 1.0. One `make signoff` from a clean checkout of commit `6a6399a`
-with an empty build folder (run 08, 70 min at 8 layout and 14 sign-off
-threads) gives SIGNOFF PASS at `fpa_tile` and then at `ithaca_fpa`, and
-every project check passes. On that layout, `signoff run --release`
-gives SIGNOFF PASS at both levels, and `make handoff` builds every
-hand-off view; of its read-back checks, only the top's pin check fails
-(open items). `signoff/pending` is empty. The record is
+Release 1.0 (tag `v1.0`). One `make signoff` from a clean checkout of
+commit `6a6399a` with an empty build folder (run 08, 70 min at 8 layout
+and 14 sign-off threads) gives SIGNOFF PASS at `fpa_tile` and then at
+`ithaca_fpa`, and every project check passes. On that layout,
+`signoff run --release` gives SIGNOFF PASS at both levels, and
+`make handoff` builds every hand-off view. Of its read-back checks, only
+the top's pin check fails (open items), and each check fails on a
+damaged view, as it must. `signoff/pending` is empty. The record is
 `runs/08_release.rst`, with excerpts of the reports in `runs/excerpts/`,
 and the release note is `doc/release.rst`.
 
