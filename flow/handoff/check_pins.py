@@ -9,71 +9,13 @@ import sys
 
 import klayout.db as db
 
+from lef_macro import read_macro
+
 PIN_DATATYPE = 251
 LABEL_DATATYPE = 2
 METAL_NUMBERS = {f"M{index}": index * 10 for index in range(2, 10)}
 METAL_NUMBERS["M1"] = 19
 OUTLINE_LAYER = (235, 0)
-
-
-def read_lef_pins(path, macro):
-    pins = {}
-    size = None
-    inside = False
-    pin = None
-    layer = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                inside = words[1] == macro
-            elif not inside:
-                continue
-            elif words[0] == "SIZE":
-                size = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "rects": []}
-                pins[words[1]] = pin
-            elif words[0] == "USE" and pin is not None:
-                pin["use"] = words[1]
-            elif words[0] == "LAYER" and pin is not None:
-                layer = words[1]
-            elif words[0] == "RECT" and pin is not None:
-                values = [float(word) for word in words[1:5]]
-                pin["rects"].append((layer, values))
-            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin["name"]:
-                pin = None
-            elif words[0] == "OBS":
-                pin = None
-    if size is None:
-        raise SystemExit(f"{path}: no MACRO {macro}")
-    return size, pins
-
-
-def read_lef_obstructions(path, macro):
-    """Obstruction rectangles of the macro, by layer, in um."""
-    found = {}
-    inside = False
-    in_obstruction = False
-    layer = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                inside = words[1] == macro
-            elif not inside:
-                continue
-            elif words[:1] == ["OBS"]:
-                in_obstruction = True
-            elif words[:1] == ["END"] and in_obstruction:
-                in_obstruction = False
-            elif in_obstruction and words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif in_obstruction and words[:1] == ["RECT"]:
-                found.setdefault(layer, []).append([float(word) for word in words[1:5]])
-    return found
 
 
 def reachable(box, outline, blocked, reach):
@@ -100,8 +42,7 @@ def main():
     parser.add_argument("--supply-layer", required=True)
     args = parser.parse_args()
 
-    size, pins = read_lef_pins(args.lef, args.cell)
-    obstructions = read_lef_obstructions(args.lef, args.cell)
+    size, pins, obstructions = read_macro(args.lef, args.cell)
     layout = db.Layout()
     layout.read(args.gds)
     if not layout.has_cell(args.cell):

@@ -8,6 +8,8 @@ import re
 
 import klayout.db as db
 
+from lef_macro import read_macro
+
 
 def read_die(path):
     units = None
@@ -25,26 +27,14 @@ def read_die(path):
     return units, db.Region(db.Polygon(points))
 
 
-def read_pins(path, units):
+def pin_shapes(path, units):
     """Signal pin shapes by layer, in database units."""
     shapes = {}
-    pin = None
-    use = None
-    layer = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["PIN"]:
-                pin, use = words[1], "SIGNAL"
-            elif words[:1] == ["USE"] and pin is not None:
-                use = words[1]
-            elif words[:1] == ["LAYER"] and pin is not None:
-                layer = words[1]
-            elif words[:1] == ["RECT"] and pin is not None and use == "SIGNAL":
-                box = db.Box(*[round(float(word) * units) for word in words[1:5]])
-                shapes.setdefault(layer, []).append((pin, box))
-            elif words[:2] == ["END", pin]:
-                pin = None
+    for name, pin in read_macro(path)[1].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        for layer, values in pin["rects"]:
+            shapes.setdefault(layer, []).append((name, db.Box(*[round(value * units) for value in values])))
     return shapes
 
 
@@ -89,7 +79,7 @@ def main():
 
     units, die = read_die(args.design)
     pieces = [polygon.bbox() for polygon in die.decompose_convex_to_region().each()]
-    cuts = channels(read_pins(args.lef, units), die, round(args.reach * units), round(args.margin * units))
+    cuts = channels(pin_shapes(args.lef, units), die, round(args.reach * units), round(args.margin * units))
     clipped = 0
     lines = []
     in_obstruction = False
