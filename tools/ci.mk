@@ -38,10 +38,10 @@ ci:
 # Sign-off verdicts
 # ----------------------------------------------------------------------------
 
-# $(call ci_signoff,CONFIG,OUT,OPTIONS) passes only on a last line of
-# SIGNOFF PARTIAL, the best verdict of a partial run.
+# $(call ci_signoff,CONFIG,OUT,OPTIONS[,THREADS]) passes only on a last
+# line of SIGNOFF PARTIAL, the best verdict of a partial run.
 ci_signoff = mkdir -p $(CI_SIGNOFF); \
-  signoff run $(1) $(3) -j $(CI_THREADS) --out $(2) > $(2).log 2>&1; status=$$?; \
+  signoff run $(1) $(3) -j $(or $(4),$(CI_THREADS)) --out $(2) > $(2).log 2>&1; status=$$?; \
   tail -25 $(2).log; \
   verdict=$$(tail -1 $(2).log); \
   case "$$status $$verdict" in \
@@ -52,8 +52,11 @@ ci_signoff = mkdir -p $(CI_SIGNOFF); \
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
 # The two levels' mutant runs take most of the CI time, so they run side
-# by side with half of the machine each.
-CI_THREADS ?= 7
+# by side. The top's takes about five times the tile's at equal threads,
+# so it gets most of the machine.
+CI_THREADS      ?= 7
+CI_THREADS_TILE ?= 4
+CI_THREADS_TOP  ?= 11
 
 .PHONY: ci-function-tile ci-function-top
 
@@ -61,10 +64,10 @@ ci-function:
 	@$(MAKE) --no-print-directory -j2 ci-function-tile ci-function-top
 
 ci-function-tile:
-	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile,--only $(CI_FUNCTION))
+	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile,--only $(CI_FUNCTION),$(CI_THREADS_TILE))
 
 ci-function-top:
-	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa,--only $(CI_FUNCTION))
+	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa,--only $(CI_FUNCTION),$(CI_THREADS_TOP))
 
 ci-early: synth-top
 	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile.early,--early $(CI_TILE_DEF))
