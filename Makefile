@@ -55,8 +55,11 @@ include tools/tools.mk
 # Hand-off views and their read-back checks
 -include tools/handoff.mk
 
+# Metal-only ECO of the routed top
+-include tools/eco.mk
+
 LAYOUT_TARGETS := floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
-                  floorplan-top place-top cts-top route-top eco-top final-top
+                  floorplan-top place-top cts-top route-top eco-top final-top eco-pins-top
 
 ifeq ($(wildcard tools/layout.mk),)
 .PHONY: $(LAYOUT_TARGETS)
@@ -80,22 +83,26 @@ layout: synth-tile synth-top
 	$(MAKE) --no-print-directory $(LAYOUT_TARGETS)
 
 # Every level from the RTL to GDS, then the sign-off of each level and the
-# project's own checks. The bump feed points follow the top's straps. The
-# tile's sign-off runs first, since the top's levels check reads its
-# verdict on the same GDS. By default each run records its figures in
-# runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars
-# instead, which compare the figures with that record.
+# project's own checks. The bump feed points follow the top's straps, which
+# the pin ECO keeps. The tile's sign-off runs first, since the top's levels
+# check reads its verdict on the same GDS, and the ECO level's follows the
+# top's. By default each run records its figures in runs/signoff.csv;
+# SIGNOFF_FLAGS=--release applies the release bars instead, which compare
+# the figures with that record.
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_FLAGS   ?= --record
 SIGNOFF_THREADS ?= 14
 
 signoff: layout
-	python3 flow/bumps.py $(BUILD)/ithaca_fpa/final.def --out $(BUILD)/ithaca_fpa/power.toml
-	cmp -s $(BUILD)/ithaca_fpa/power.toml signoff/ithaca_fpa.power.toml || \
-	  { echo "signoff/ithaca_fpa.power.toml differs from the final layout's straps"; exit 1; }
+	for level in ithaca_fpa ithaca_fpa_eco1; do \
+	  python3 flow/bumps.py $(BUILD)/$$level/final.def --out $(BUILD)/$$level/power.toml && \
+	  cmp -s $(BUILD)/$$level/power.toml signoff/ithaca_fpa.power.toml || \
+	  { echo "signoff/ithaca_fpa.power.toml differs from the straps of $$level"; exit 1; }; \
+	done
 	@failed=0; \
 	signoff run signoff/fpa_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fpa_tile || failed=1; \
 	signoff run signoff/ithaca_fpa.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ithaca_fpa || failed=1; \
+	signoff run signoff/ithaca_fpa_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ithaca_fpa_eco1 || failed=1; \
 	$(MAKE) --no-print-directory -k checks || failed=1; \
 	exit $$failed
 
@@ -114,9 +121,10 @@ help:
 	  place-tile     "placement of fpa_tile" \
 	  floorplan-top  "floorplan of ithaca_fpa" \
 	  place-top      "placement of ithaca_fpa" \
-	  layout         "both levels from synthesis to GDS, tile first" \
-	  signoff        "layout, the sign-off of both levels and the project checks" \
-	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing" \
+	  layout         "both levels from synthesis to GDS, tile first, then the top's pin ECO" \
+	  eco-pins-top   "the top's metal-only pin ECO on its final database, into $(BUILD)/ithaca_fpa_eco1" \
+	  signoff        "layout, the sign-off of both levels and of the ECO, and the project checks" \
+	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing, floorplan and notch" \
 	  handoff        "hand-off views of both levels into $(BUILD)/handoff, their read-back checks, and those on damaged views" \
 	  handoff-check  "read-back checks of the hand-off views" \
 	  handoff-check-damaged "the read-back checks on damaged copies of views, each of which must fail" \
