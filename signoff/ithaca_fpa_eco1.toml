@@ -17,11 +17,13 @@ gds   = "build/ithaca_fpa_eco1/final.gds"
 
 # The ECO moves no cell and changes no connection. Only the pin shapes of
 # the stream ports and the ends of their wires change, on the pins' own
-# layers, so the pins' shapes are not kept while their edge and order are.
+# layers M6 and M7, so the pins' shapes are not kept while their edge and
+# order are. The check holds the wires, vias and fill of the layers listed
+# here unchanged, so the list is every routing and cut layer but M6 and M7.
 [frozen]
 start  = "build/ithaca_fpa/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pin_order", "outline"]
-layers = ["M6", "M7"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "metal-only ECO: the write-stream pins (M6) and result-stream pins (M7) are extended 0.1 um to the notch's edges with the ends of their wires"
 
 # No cell is added, removed, resized or moved by a metal-only change
