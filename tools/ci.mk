@@ -10,6 +10,7 @@ CI_TILE_DEF     := $(TILE_DIR)/3_place.def
 CI_TILE_SDC     := flow/fpa_tile.sdc
 CI_TILE_CONFIG  ?= signoff/fpa_tile.toml
 CI_TOP_CONFIG   ?= signoff/ithaca_fpa.toml
+CI_ECO_CONFIG   ?= signoff/ithaca_fpa_eco1.toml
 
 CI_STEPS := ci-function ci-layout ci-placed ci-equivalence ci-early ci-floorplan
 
@@ -25,7 +26,7 @@ ci:
 	  begin=$$(date +%s); \
 	  echo "==== $$step"; \
 	  $(MAKE) --no-print-directory $$step BUILD=$(BUILD) LAYOUT_BUILD=$(CI_LAYOUT_BUILD) \
-	    CI_TILE_CONFIG=$(CI_TILE_CONFIG) CI_TOP_CONFIG=$(CI_TOP_CONFIG) || \
+	    CI_TILE_CONFIG=$(CI_TILE_CONFIG) CI_TOP_CONFIG=$(CI_TOP_CONFIG) CI_ECO_CONFIG=$(CI_ECO_CONFIG) || \
 	    { echo "$$step failed after $$(( $$(date +%s) - begin )) s"; echo "ci: $$passed passed, 1 failed"; exit 1; }; \
 	  printf '%-16s %6d s\n' $$step $$(( $$(date +%s) - begin )) >> $(CI_DIR)/times.txt; \
 	  passed=$$((passed + 1)); \
@@ -69,9 +70,24 @@ ci-function-tile:
 ci-function-top:
 	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa,--only $(CI_FUNCTION),$(CI_THREADS_TOP))
 
+# The pin ECO's level has the top's netlist and constraints, and its own
+# configuration, so it gets an early run of its own. The three run side by
+# side, five threads each.
+CI_THREADS_EARLY ?= 5
+
+.PHONY: ci-early-tile ci-early-top ci-early-eco
+
 ci-early: synth-top
-	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile.early,--early $(CI_TILE_DEF))
-	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa.early,--early $(TOP_DIR)/synth.v)
+	@$(MAKE) --no-print-directory -j3 ci-early-tile ci-early-top ci-early-eco
+
+ci-early-tile:
+	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile.early,--early $(CI_TILE_DEF),$(CI_THREADS_EARLY))
+
+ci-early-top:
+	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa.early,--early $(TOP_DIR)/synth.v,$(CI_THREADS_EARLY))
+
+ci-early-eco:
+	@$(call ci_signoff,$(CI_ECO_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_eco1.early,--early $(TOP_DIR)/synth.v,$(CI_THREADS_EARLY))
 
 # ----------------------------------------------------------------------------
 # Tile through global placement

@@ -11,7 +11,8 @@ BUILD                ?= build
 LAYOUT_BUILD         ?= $(abspath $(BUILD))
 HANDOFF_OUT          ?= $(LAYOUT_BUILD)/handoff
 HANDOFF_TILE         ?= $(LAYOUT_BUILD)/fpa_tile
-HANDOFF_TOP          ?= $(LAYOUT_BUILD)/ithaca_fpa
+HANDOFF_TOP_LEVEL    ?= ithaca_fpa_eco1
+HANDOFF_TOP          ?= $(LAYOUT_BUILD)/$(HANDOFF_TOP_LEVEL)
 HANDOFF_SIGNOFF      ?= $(LAYOUT_BUILD)/signoff
 HANDOFF_CPUS         ?= $(LAYOUT_CPUS)
 HANDOFF_TOLERANCE_PS ?= 3
@@ -21,11 +22,14 @@ HANDOFF_TILES        ?= 12
 handoff_run          = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 handoff_python       = $(handoff_run) $(or $(PYTHON_EXE),python3)
 handoff_level_dir    = $(if $(filter fpa_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
+handoff_level        = $(if $(filter fpa_tile,$(1)),fpa_tile,$(HANDOFF_TOP_LEVEL))
 handoff_work         = $(HANDOFF_OUT)/work/$(1)
 handoff_views        = $(HANDOFF_OUT)/$(1)
 
-# Corners are those of the sign-off's extraction. Each has its Liberty view.
-HANDOFF_CORNERS      ?= $(sort $(basename $(notdir $(wildcard $(HANDOFF_SIGNOFF)/ithaca_fpa/parasitics/*.spef))))
+# Corners are those of the top level's sign-off extraction. Each has its
+# Liberty view.
+HANDOFF_EXTRACTION   = $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_LEVEL)/parasitics
+HANDOFF_CORNERS      ?= $(sort $(basename $(notdir $(wildcard $(HANDOFF_EXTRACTION)/*.spef))))
 handoff_view_SS      = slow
 handoff_view_TT      = typical
 handoff_view_FF      = fast
@@ -130,6 +134,7 @@ handoff_models       = grep -v set_driving_cell $(call handoff_views,$(1))/sdc/$
 
 handoff_manifest     = $(handoff_python) $(CURDIR)/flow/handoff/manifest.py --level $(1) \
                          --views $(call handoff_views,$(1)) --repository $(CURDIR) \
+                         --source-level $(call handoff_level,$(1)) \
                          --source $(addprefix $(call handoff_level_dir,$(1))/,final.gds final.def 6_final.odb) \
                          --note "The SPEF files are one extraction, since the kit has one set of RC rules for the corners $(HANDOFF_CORNERS)." \
                          --note "The SDC files are standalone. Their port delays count from the -reference_pin register of each clock." \
@@ -163,7 +168,7 @@ handoff-views:
 	$(handoff_make) handoff-top
 
 handoff-tile:
-	@[ -n "$(HANDOFF_CORNERS)" ] || { echo "no extraction corners in $(HANDOFF_SIGNOFF)/ithaca_fpa/parasitics"; exit 1; }
+	@[ -n "$(HANDOFF_CORNERS)" ] || { echo "no extraction corners in $(HANDOFF_EXTRACTION)"; exit 1; }
 	$(call handoff_copy,fpa_tile)
 	cp $(HANDOFF_TILE)/fpa_tile.lef $(call handoff_views,fpa_tile)/lef/
 	cp $(foreach view,slow fast typical,$(HANDOFF_TILE)/fpa_tile_$(view).lib) $(call handoff_views,fpa_tile)/lib/
@@ -174,7 +179,7 @@ handoff-tile:
 	$(call handoff_manifest,fpa_tile)
 
 handoff-top:
-	@[ -n "$(HANDOFF_CORNERS)" ] || { echo "no extraction corners in $(HANDOFF_SIGNOFF)/ithaca_fpa/parasitics"; exit 1; }
+	@[ -n "$(HANDOFF_CORNERS)" ] || { echo "no extraction corners in $(HANDOFF_EXTRACTION)"; exit 1; }
 	$(call handoff_copy,ithaca_fpa)
 	$(call handoff_netlists,ithaca_fpa,HANDOFF_LEF=$(call handoff_work,ithaca_fpa)/ithaca_fpa.lef)
 	$(handoff_python) $(CURDIR)/flow/handoff/clip_obstructions.py --lef $(call handoff_work,ithaca_fpa)/ithaca_fpa.lef \
@@ -202,7 +207,7 @@ handoff_timing       = mkdir -p $(HANDOFF_OUT)/check/$(1) && \
                            > $(HANDOFF_OUT)/check/$(1)/timing_$${mode}_$$item.log 2>&1) || exit 1; \
                        done && \
                        $(handoff_python) $(CURDIR)/flow/handoff/compare_timing.py \
-                         --report $(HANDOFF_SIGNOFF)/$(1)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+                         --report $(HANDOFF_SIGNOFF)/$(call handoff_level,$(1))/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
                          $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
                            $(mode):$(corner):$(HANDOFF_OUT)/check/$(1)/timing_$(mode)_$(corner).log))
 
@@ -241,13 +246,20 @@ handoff-check-top:
 
 # Each check must fail on a damaged copy of a view that it passes: the
 # tile's slow-corner SPEF with every capacitance tripled, the tile's LEF
-# with one signal pin moved 1 um off its place, and the top's DEF with one
-# tile moved 1 um. A crash or a missing verdict fails this target too.
+# with one signal pin moved 1 um off its place, the top's LEF with one
+# stream pin pulled back 0.1 um from the outline under obstruction, and
+# the top's DEF with one tile moved 1 um. A crash or a missing verdict
+# fails this target too.
 HANDOFF_DAMAGED      = $(HANDOFF_OUT)/damaged
+# The stream pins of release 1.0 stand inside the outline, so its case
+# pulls back the clock pin instead
+HANDOFF_SHUT_PIN     ?= $(if $(filter ithaca_fpa,$(HANDOFF_TOP_LEVEL)),clk,res_data[0])
 
-# $(call handoff_expect_fail,NAME,VERDICT,COMMAND)
+# $(call handoff_expect_fail,NAME,VERDICT,COMMAND[,FAULT]) also needs the
+# text FAULT in the output when it is given
 handoff_expect_fail  = ( $(3) ) > $(HANDOFF_DAMAGED)/$(1).txt 2>&1; status=$$?; \
-                       if [ $$status = 1 ] && grep -q '$(2) FAIL' $(HANDOFF_DAMAGED)/$(1).txt; then \
+                       if [ $$status = 1 ] && grep -q '$(2) FAIL' $(HANDOFF_DAMAGED)/$(1).txt \
+                         $(if $(4),&& grep -q '$(4)' $(HANDOFF_DAMAGED)/$(1).txt); then \
                          echo "damaged $(1): the check failed, as it must"; \
                        else \
                          echo "damaged $(1): the check did not fail (exit $$status)"; tail -5 $(HANDOFF_DAMAGED)/$(1).txt; failed=1; \
@@ -259,6 +271,9 @@ handoff-check-damaged:
 	  $(call handoff_views,fpa_tile)/spef/fpa_tile_SS.spef $(HANDOFF_DAMAGED)/fpa_tile_SS.spef || exit 1; \
 	$(handoff_python) $(CURDIR)/flow/handoff/damage.py lef-shift \
 	  $(call handoff_views,fpa_tile)/lef/fpa_tile.lef $(HANDOFF_DAMAGED)/fpa_tile.lef || exit 1; \
+	$(handoff_python) $(CURDIR)/flow/handoff/damage.py lef-shut-in --pin '$(HANDOFF_SHUT_PIN)' --offset 0.1 \
+	  --def $(call handoff_views,ithaca_fpa)/def/ithaca_fpa.def \
+	  $(call handoff_views,ithaca_fpa)/lef/ithaca_fpa.lef $(HANDOFF_DAMAGED)/ithaca_fpa.lef || exit 1; \
 	$(handoff_python) $(CURDIR)/flow/handoff/damage.py def-move --master fpa_tile \
 	  $(call handoff_views,ithaca_fpa)/def/ithaca_fpa.def $(HANDOFF_DAMAGED)/ithaca_fpa.def || exit 1; \
 	HANDOFF_CORNER=SS HANDOFF_LIBS_SS="$(call handoff_libs,fpa_tile,SS,$(HANDOFF_CHECK_LIBS))" \
@@ -271,6 +286,9 @@ handoff-check-damaged:
 	  func:SS:$(HANDOFF_DAMAGED)/timing_func_SS.log); \
 	$(call handoff_expect_fail,pins,pins,$(handoff_python) $(CURDIR)/flow/handoff/check_pins.py \
 	  --lef $(HANDOFF_DAMAGED)/fpa_tile.lef --gds $(call handoff_views,fpa_tile)/gds/fpa_tile.gds --cell fpa_tile --supply-layer M5); \
+	$(call handoff_expect_fail,pins_shut_in,pins,$(handoff_python) $(CURDIR)/flow/handoff/check_pins.py \
+	  --lef $(HANDOFF_DAMAGED)/ithaca_fpa.lef --gds $(call handoff_views,ithaca_fpa)/gds/ithaca_fpa.gds --cell ithaca_fpa \
+	  --supply-layer M9,shut in by the); \
 	$(call handoff_expect_fail,layout,layout,$(handoff_python) $(CURDIR)/flow/handoff/check_layout.py \
 	  --gds $(call handoff_views,ithaca_fpa)/gds/ithaca_fpa.gds --def $(HANDOFF_DAMAGED)/ithaca_fpa.def \
 	  --cell ithaca_fpa --lefs $(HANDOFF_TOP_LEFS) --child fpa_tile --count $(HANDOFF_TILES)); \
