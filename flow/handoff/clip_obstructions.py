@@ -40,13 +40,19 @@ def pin_shapes(path, units):
 
 def channels(pins, die, reach, margin):
     """For a pin that stops short of the outline, the strip between them on
-    the pin's layer, as wide as the pin and margin on either side. The
-    router keeps such pins back from the notch, and the obstruction over
-    the strip would shut them in."""
+    the pin's layer, as wide as the pin and margin on either side, with the
+    number of pin ends that got one. A pin set back from the outline would
+    otherwise be shut in by the obstruction over the strip."""
     found = {}
+    opened = 0
+    boundary = die.edges()
     for layer, shapes in pins.items():
         for pin, box in shapes:
             if not (db.Region(box) - die).is_empty():
+                continue
+
+            # A pin on the outline is reached from outside the die
+            if not boundary.interacting(db.Region(box)).is_empty():
                 continue
             ends = [(db.Box(box.left - reach, box.bottom, box.left, box.top),
                      db.Box(box.left - reach, box.bottom - margin, box.left, box.top + margin)),
@@ -63,7 +69,8 @@ def channels(pins, die, reach, margin):
                 found.setdefault(layer, db.Region())
                 found[layer] += db.Region(channel) & die
                 found[layer].merge()
-    return found
+                opened += 1
+    return found, opened
 
 
 def main():
@@ -79,7 +86,7 @@ def main():
 
     units, die = read_die(args.design)
     pieces = [polygon.bbox() for polygon in die.decompose_convex_to_region().each()]
-    cuts = channels(pin_shapes(args.lef, units), die, round(args.reach * units), round(args.margin * units))
+    cuts, opened = channels(pin_shapes(args.lef, units), die, round(args.reach * units), round(args.margin * units))
     clipped = 0
     lines = []
     in_obstruction = False
@@ -112,9 +119,8 @@ def main():
         out.write("# Obstructions cut to the die outline, with a channel from each pin that\n"
                   "# stops short of it, by flow/handoff/clip_obstructions.py\n")
         out.writelines(lines)
-    strips = sum(region.count() for region in cuts.values())
     print(f"{args.out}: {clipped} obstruction rectangles cut to {len(pieces)} outline pieces; "
-          f"{strips} pin channels on {', '.join(sorted(cuts)) or 'no layer'}")
+          f"{opened} pin channels opened on {', '.join(sorted(cuts)) or 'no layer'}")
 
 
 if __name__ == "__main__":

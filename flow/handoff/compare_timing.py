@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -16,6 +17,11 @@ def main():
     parser.add_argument("logs", nargs="+", help="MODE:CORNER:LOG")
     args = parser.parse_args()
 
+    # Sign-off figures
+    if not os.path.isfile(args.report):
+        print(f"no sign-off report {args.report}")
+        print(f"timing read-back FAIL (tolerance {args.tolerance_ps} ps)")
+        return 1
     with open(args.report) as report:
         figures = json.load(report)["figures"]
 
