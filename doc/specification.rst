@@ -359,6 +359,53 @@ when it is issued, and the entries are freed when they are read. The
 output takes whole slot records alternately from arm 0 and arm 1, which
 gives entry order, and discards records of entries at or above c.
 
+6.4 Chain valid bits
+--------------------
+
+Each beat register has a valid bit that moves with its beat.
+``chain_in_valid`` feeds the valid bit of the first beat register and
+``chain_out_valid`` is the valid bit of the last, as for the data. A set
+bit marks a beat whose slot has taken a pair, and the rules below give
+exactly when each bit changes. The valid bits change no data and reach no
+port of the top, because the hub counts its drains instead of reading
+them.
+
+The tile registers ``bc_rst``, ``bc_stall``, ``bc_drain`` and the bus word
+at its pins, and the rules below act on these registered values, one cycle
+after the pins. At each rising edge of ``clk`` the valid bits of a tile
+change as given in the following table. The first row that applies is
+taken.
+
+===============================  ==========================================
+Registered values                Valid bits after the edge
+===============================  ==========================================
+``bc_rst`` high                  every bit cleared
+``bc_drain`` high, stalled or    every bit shifts one register toward
+not                              ``chain_out_valid``, and the first takes
+                                 ``chain_in_valid``
+a pair of slot s is written      the three bits of slot s set, the other
+                                 three held
+any other cycle                  every bit held
+===============================  ==========================================
+
+A pair of slot s is written in the eighth unstalled cycle after the cycle
+in which the FIELD word of the slot's z coordinate (step 2 for slot 0,
+step 5 for slot 1) stands in the input registers without ``bc_stall``.
+Stalled cycles are not counted, and a reset drops the pairs in flight.
+Every pair is written, counted or not, so a slot with a cutoff radius of
+zero sets its bits too.
+
+A drain and a pair write never fall in the same cycle. The last sum of a
+pair is written in the 35th unstalled cycle after its z word, so a tile
+pipeline has emptied 35 unstalled cycles after the last FIELD word. The
+drains of a pass begin only once the tile pipelines have emptied, and the
+next field phase starts only once they have all been issued, with both
+travelling the same broadcast tree. After a field phase every valid bit of
+every tile is set, since every slot takes a pair for each field particle.
+The 3 * TILES drains of the pass then shift the far tiles' zero
+``chain_in_valid`` through each arm and leave every bit clear. The valid
+bits are unknown from power-up until the first reset.
+
 7. Clocks, resets and test
 ==========================
 

@@ -74,3 +74,10 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# Bench of the tile alone, which sees the chain valid bits at its own pins
+[[extra_bench]]
+top       = "fpa_tile_tb"
+files     = ["tb/fpa_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=passes +seed=1", "+test=passes +seed=2", "+test=mixed +seed=1", "+test=reset +seed=1"]
