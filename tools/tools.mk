@@ -53,8 +53,9 @@ $(LINT_DIR)/lint.log: FORCE
 # Simulation
 # ----------------------------------------------------------------------------
 
-# The bench names its runs in its case statement; each run passes when the
-# simulator exits 0 and the bench prints BENCH PASS.
+# Each bench names its runs in its case statement; each run passes when the
+# simulator exits 0 and the bench prints BENCH PASS. The tile's own bench
+# runs on the tile's sources alone.
 .PHONY: sim sim-four-state sim-verilator
 
 SIM_TESTS  := $(shell sed -n 's/^ *"\([a-z_0-9]*\)": *test_.*/\1/p' tb/ithaca_fpa_tb.sv 2>/dev/null)
@@ -63,34 +64,57 @@ SIM_CASES  := $(sort $(wildcard tests/cases/*/*.hex))
 SIM_INPUTS := $(TOP_RTL) $(TB_RTL) $(SIM_CASES) tools/tools.mk
 SIM_FILES  := $(TB_RTL) $(TOP_RTL)
 
-sim: sim-four-state sim-verilator
-sim-four-state: $(foreach test,$(SIM_TESTS),$(SIM_DIR)/four_state/$(test).log)
-sim-verilator:  $(foreach test,$(SIM_TESTS),$(SIM_DIR)/verilator/$(test).log)
+TILE_SIM_TESTS  := $(shell sed -n 's/^ *"\([a-z_0-9]*\)": *test_.*/\1/p' tb/fpa_tile_tb.sv 2>/dev/null)
+TILE_TB_RTL     := tb/fpa_tile_tb.sv $(sort $(wildcard tb/models/*.sv))
+TILE_SIM_INPUTS := $(TILE_RTL) $(TILE_TB_RTL) tools/tools.mk
+TILE_SIM_FILES  := $(TILE_TB_RTL) $(TILE_RTL)
+TILE_SIM_DIR    := $(SIM_DIR)/tile
 
+sim: sim-four-state sim-verilator
+sim-four-state: $(foreach test,$(SIM_TESTS),$(SIM_DIR)/four_state/$(test).log) \
+                $(foreach test,$(TILE_SIM_TESTS),$(TILE_SIM_DIR)/four_state/$(test).log)
+sim-verilator:  $(foreach test,$(SIM_TESTS),$(SIM_DIR)/verilator/$(test).log) \
+                $(foreach test,$(TILE_SIM_TESTS),$(TILE_SIM_DIR)/verilator/$(test).log)
+
+# $(call POPPY_CMD,TEST,TOP,FILES)
 POPPY_CMD = mkdir -p $(@D) && \
-  { poppy sim --top ithaca_fpa_tb --seed $(SIM_SEED) --threads $(THREADS) +test=$(1) +seed=$(SIM_SEED) \
-      $(SIM_FILES) > $@.run 2>&1 && grep -q "BENCH PASS" $@.run; } || { tail -20 $@.run; exit 1; }; \
+  { poppy sim --top $(2) --seed $(SIM_SEED) --threads $(THREADS) +test=$(1) +seed=$(SIM_SEED) \
+      $(3) > $@.run 2>&1 && grep -q "BENCH PASS" $@.run; } || { tail -20 $@.run; exit 1; }; \
   mv $@.run $@
 
 $(SIM_DIR)/four_state/%.log: FORCE
-	@$(call stage,$@,$(SIM_INPUTS),$(call POPPY_CMD,$*),$(SIM_VERSION))
+	@$(call stage,$@,$(SIM_INPUTS),$(call POPPY_CMD,$*,ithaca_fpa_tb,$(SIM_FILES)),$(SIM_VERSION))
 
-VERILATOR_DIR := $(SIM_DIR)/verilator/obj
-VERILATOR_BIN := $(VERILATOR_DIR)/Vithaca_fpa_tb
+$(TILE_SIM_DIR)/four_state/%.log: FORCE
+	@$(call stage,$@,$(TILE_SIM_INPUTS),$(call POPPY_CMD,$*,fpa_tile_tb,$(TILE_SIM_FILES)),$(SIM_VERSION))
 
-VERILATOR_CMD = mkdir -p $(VERILATOR_DIR) && \
-  verilator --binary --timing -j $(THREADS) --top-module ithaca_fpa_tb -Wno-fatal \
-    -Mdir $(VERILATOR_DIR) $(SIM_FILES) > $(VERILATOR_DIR)/build.log 2>&1 || { tail -20 $(VERILATOR_DIR)/build.log; exit 1; }
+VERILATOR_VERSION  := $(shell verilator --version 2>/dev/null)
+VERILATOR_DIR      := $(SIM_DIR)/verilator/obj
+VERILATOR_BIN      := $(VERILATOR_DIR)/Vithaca_fpa_tb
+TILE_VERILATOR_DIR := $(TILE_SIM_DIR)/verilator/obj
+TILE_VERILATOR_BIN := $(TILE_VERILATOR_DIR)/Vfpa_tile_tb
+
+# $(call VERILATOR_CMD,DIR,TOP,FILES)
+VERILATOR_CMD = mkdir -p $(1) && \
+  verilator --binary --timing -j $(THREADS) --top-module $(2) -Wno-fatal \
+    -Mdir $(1) $(3) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 
 $(VERILATOR_BIN): FORCE
-	@$(call stage,$@,$(TOP_RTL) $(TB_RTL) tools/tools.mk,$(VERILATOR_CMD),$(shell verilator --version 2>/dev/null))
+	@$(call stage,$@,$(TOP_RTL) $(TB_RTL) tools/tools.mk,$(call VERILATOR_CMD,$(VERILATOR_DIR),ithaca_fpa_tb,$(SIM_FILES)),$(VERILATOR_VERSION))
 
-VERILATOR_RUN = { $(VERILATOR_BIN) +test=$(1) +seed=$(SIM_SEED) > $@.run 2>&1 && grep -q "BENCH PASS" $@.run; } || \
+$(TILE_VERILATOR_BIN): FORCE
+	@$(call stage,$@,$(TILE_SIM_INPUTS),$(call VERILATOR_CMD,$(TILE_VERILATOR_DIR),fpa_tile_tb,$(TILE_SIM_FILES)),$(VERILATOR_VERSION))
+
+# $(call VERILATOR_RUN,TEST,BINARY)
+VERILATOR_RUN = { $(2) +test=$(1) +seed=$(SIM_SEED) > $@.run 2>&1 && grep -q "BENCH PASS" $@.run; } || \
   { tail -20 $@.run; exit 1; }; \
   mv $@.run $@
 
 $(SIM_DIR)/verilator/%.log: $(VERILATOR_BIN) FORCE
-	@$(call stage,$@,$(SIM_INPUTS) $(VERILATOR_BIN),$(call VERILATOR_RUN,$*))
+	@$(call stage,$@,$(SIM_INPUTS) $(VERILATOR_BIN),$(call VERILATOR_RUN,$*,$(VERILATOR_BIN)))
+
+$(TILE_SIM_DIR)/verilator/%.log: $(TILE_VERILATOR_BIN) FORCE
+	@$(call stage,$@,$(TILE_SIM_INPUTS) $(TILE_VERILATOR_BIN),$(call VERILATOR_RUN,$*,$(TILE_VERILATOR_BIN)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
