@@ -28,3 +28,18 @@ ithaca_fpa,setup_slack_ns,0.016633
 ithaca_fpa,synth_cells,53270
 ithaca_fpa,timed_endpoints,66202
 ithaca_fpa,wire_length_um,1.37586e+06
+ithaca_fpa_eco1,bench_pass_cycles,6366
+ithaca_fpa_eco1,bench_stall_pct,19
+ithaca_fpa_eco1,cell_area_um2,10545.3
+ithaca_fpa_eco1,core_area_um2,289655
+ithaca_fpa_eco1,die_area_um2,294336
+ithaca_fpa_eco1,excepted_endpoints,336
+ithaca_fpa_eco1,exceptions,10
+ithaca_fpa_eco1,hold_slack_ns,0.005401
+ithaca_fpa_eco1,max_delays_ns,30.941
+ithaca_fpa_eco1,period_ns,0.941
+ithaca_fpa_eco1,power_mw,345.428
+ithaca_fpa_eco1,setup_slack_ns,0.016633
+ithaca_fpa_eco1,synth_cells,53270
+ithaca_fpa_eco1,timed_endpoints,66202
+ithaca_fpa_eco1,wire_length_um,1.3759e+06
