@@ -1,13 +1,102 @@
 .. ===========================================================================
-.. release.rst   Ithaca-FPA release 1.0
+.. release.rst   Ithaca-FPA releases 1.1 and 1.0
 .. ===========================================================================
 
 ==========================
-Ithaca-FPA release 1.0
+Ithaca-FPA releases
 ==========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Change
+----------
+
+Release 1.1 puts the top's 390 stream pins on the notch's edges. The write
+pins (M6) and the result pins (M7) stood 0.1 um inside the outline in
+release 1.0, so the chip's router had to reach into the block. A
+metal-only ECO on the routed top of release 1.0 extends each pin and the
+end of its wire by 0.1 um to the edge, and opens the router's reserved
+obstructions over the notch at the pins' ends. No cell is added, removed,
+resized or moved, no via changes, and only the 390 stream nets are
+rewired. The RTL, constraints and flow scripts of release 1.0 are
+unchanged, and ``make layout`` rebuilds its database before the ECO runs.
+The ECO is its own level, ``ithaca_fpa_eco1``, with its own sign-off
+configuration on the top's locked limits and a frozen table on release
+1.0's routed DEF. The diagnosis and the change are recorded in run 09.
+
+The tile's result-chain valid bits are specified (Ithaca-FPA
+specification, section 6.4), and a tile-level bench checks them at the
+tile's own pins. As an extra bench of the tile's sign-off it catches the
+three tile mutants that showed only there.
+
+1.2 Build and sign-off
+----------------------
+
+The release's layout is built from commit ``ff91d1b``: one
+``make signoff`` from a clean checkout of it with an empty build folder
+(run 10) gives SIGNOFF PASS at ``fpa_tile``, ``ithaca_fpa`` and
+``ithaca_fpa_eco1`` with every project check passing, and
+``signoff run --release`` then gives a verdict still running at this commit at
+``ithaca_fpa_eco1`` on the same layout. The release commit, tagged
+``v1.1``, changes only documents and run records against commit
+``ff91d1b``.
+
+1.3 Views and figures
+---------------------
+
+``make handoff`` builds the top's views from the ECO database and the
+tile's as before, with manifests that name the commit and the source
+level. The views of release 1.0 are built by ``make handoff
+HANDOFF_TOP_LEVEL=ithaca_fpa``. The read-back checks of run 10 are
+given in the following table.
+
+==================================  ====================  ====================
+Read-back check                     ``fpa_tile``          ``ithaca_fpa`` from
+                                                          the ECO
+==================================  ====================  ====================
+Timing read-back, both modes,       pass, within 0.30 ps  pass, within 0.91 ps
+three corners (tolerance 3 ps)
+LEF pins against the GDS            pass, 585 pins        pass, 511 pins, 0
+                                                          faults
+Layout (GDS and DEF read back)      pass                  pass
+==================================  ====================  ====================
+
+The main figures of run 10 are given in the following table. Every
+figure but the pins equals release 1.0's.
+
+==============================  ======================  ====================
+Figure                          Specification           Run 10
+==============================  ======================  ====================
+Stream pins on the outline      every pin               390 of 390
+Hand-off pin check, top         no fault                0 faults
+Compute clock, slow corner      941 ps                  +16.6 ps setup slack
+Hold, fast corner               8 ps uncertainty        +5.4 ps
+Skew through the hierarchy      at most 100 ps          73.5 ps
+Static IR drop, top             2.25% share             1.58% VDD, 1.68% VSS
+Cells added, removed, resized   none, a metal-only      0, 0, 0, 0
+or moved by the ECO             change
+Nets rewired by the ECO         the 390 stream nets     390
+Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
+Release bars, ECO               SIGNOFF PASS            a verdict still running at this commit
+==============================  ======================  ====================
+
+1.4 Open items
+--------------
+
+The open items of release 1.0 stand but the pin check: thin margins at
+the top, global routing edges with detailed routing clean, the SRAMs'
+typical views and missing layout, and the tile's RTL comparison resting
+on random cycles for 365 points. The sign-off counts the tile-level
+bench for mutants and coverage but not at a release, so a release judges
+the tile's mutants by the top-level bench alone. The full list is in the
+integration notes (Ithaca-FPA integration notes, section 11).
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
 under the top, ten SRAMs) to chip integration. Placement and hook-up are
@@ -22,8 +111,8 @@ none of the layout's inputs. Its hand-off views were built on run 08's
 layout with the hand-off scripts of commit ``0f82fc7``, which are the
 release commit's, and their manifests name that commit.
 
-2. Views
-========
+2.2 Views
+---------
 
 ``make handoff`` builds every view of both levels from their final
 layouts into ``build/handoff/``, with a manifest of checksums that names
@@ -53,13 +142,13 @@ The read-back checks of ``make handoff`` passed on run 08's layout except
 one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
 0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
 the three corners, and the GDS and DEF read back with their cells and
-outlines. The top's LEF pin check fails (section 4). Each of these
+outlines. The top's LEF pin check fails (section 2.4). Each of these
 checks fails on a damaged copy of a view (a SPEF with tripled
 capacitances, a LEF pin moved off its place, a DEF with a tile moved),
 as ``make handoff-check-damaged`` shows.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The main figures are given in the following table. They come from run
 08, ``make signoff`` from a clean checkout of commit ``6a6399a``.
@@ -82,8 +171,8 @@ Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand
 0.1 um inside the notch's edges, so the chip's router must reach 0.1 um

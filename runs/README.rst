@@ -12,7 +12,9 @@ from the commit that each record names. Hold is at the fast corner. DRC
 is the router's violation count for routed runs and the sign-off deck's
 verdict for sign-off rows (run 05: 145,384 markers in three rules). The
 routed rows of runs 07 and 08 give the flow's own slack after the ECO
-stage.
+stage. The ECO rows of run 09 are on run 08's rebuilt layout; its
+sign-off row is that of the whole run, whose frozen check failed on the
+layer list and passed once that was corrected (run 09, section 4).
 
 The runs are listed in the following table.
 
@@ -39,4 +41,10 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 08   top, sign-off, clean        6a6399a      +16.6     0          +5.4      n/a       pass   10,545
 08   tile, release bars          6a6399a      +30.5     0          +7.9      n/a       pass   5,409
 08   top, release bars           6a6399a      +16.6     0          +5.4      n/a       pass   10,545
+09   top ECO, routed (flow)      925187d      +10.2     0          +5.7      n/a       0      n/a
+09   top ECO, sign-off           592bce8      +16.6     0          +5.4      n/a       pass   10,545
+10   tile, sign-off, clean       ff91d1b      +30.5     0          +7.9      1 edge    0      5,409
+10   top, sign-off, clean        ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
+10   top ECO, sign-off, clean    ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
+10   top ECO, release bars       ff91d1b      +16.6     0          +5.4      n/a       run    10,545
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
