@@ -37,7 +37,7 @@ The release's layout is built from commit ``ff91d1b``: one
 ``make signoff`` from a clean checkout of it with an empty build folder
 (run 10) gives SIGNOFF PASS at ``fpa_tile``, ``ithaca_fpa`` and
 ``ithaca_fpa_eco1`` with every project check passing, and
-``signoff run --release`` then gives a verdict still running at this commit at
+``signoff run --release`` then gives SIGNOFF PASS at
 ``ithaca_fpa_eco1`` on the same layout. The release commit, tagged
 ``v1.1``, changes only documents and run records against commit
 ``ff91d1b``.
@@ -78,7 +78,7 @@ Cells added, removed, resized   none, a metal-only      0, 0, 0, 0
 or moved by the ECO             change
 Nets rewired by the ECO         the 390 stream nets     390
 Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
-Release bars, ECO               SIGNOFF PASS            a verdict still running at this commit
+Release bars, ECO               SIGNOFF PASS            SIGNOFF PASS
 ==============================  ======================  ====================
 
 1.4 Open items

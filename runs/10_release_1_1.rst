@@ -84,7 +84,9 @@ one fault.
 
 ``signoff run signoff/ithaca_fpa_eco1.toml --release -j 12`` was started
 on the final run's layout with its own output folder once the final run
-had ended. Its verdict is not in at this commit.
+had ended. It exited 0 with this verdict::
+
+    SIGNOFF PASS ithaca_fpa_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 4. Hand-off views
 =================

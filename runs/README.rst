@@ -46,5 +46,5 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 10   tile, sign-off, clean       ff91d1b      +30.5     0          +7.9      1 edge    0      5,409
 10   top, sign-off, clean        ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
 10   top ECO, sign-off, clean    ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
-10   top ECO, release bars       ff91d1b      +16.6     0          +5.4      n/a       run    10,545
+10   top ECO, release bars       ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

@@ -30,7 +30,7 @@ edges by a metal-only ECO on the routed top of release 1.0, as the level
 layout and 12 sign-off threads) builds both levels of release 1.0, then
 the ECO, and gives SIGNOFF PASS at `fpa_tile`, `ithaca_fpa` and
 `ithaca_fpa_eco1`, with every project check passing. On that layout,
-`signoff run --release` gives a verdict still running at this commit at `ithaca_fpa_eco1`, and
+`signoff run --release` gives SIGNOFF PASS at `ithaca_fpa_eco1`, and
 `make handoff` builds the top's views from the ECO database and the
 tile's as before: every read-back check passes, the top's pin check with
 0 faults, and each fails on its damaged view. `signoff/pending` is empty. The
