@@ -73,7 +73,7 @@ those of run 09 on run 08's rebuilt layout.
 | Power, workload | none | tile 19.2 mW; top 345 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 10 |
 | Stream pins on the notch's edges | each pin on the outline | 390 of 390 end on the edge; hand-off pin check 0 faults; 1 nm across the edge fails the floorplan check | `make check-floorplan`, `make handoff`, run 10 |
 | Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 10 |
-| CI | about 20 minutes | passed in 1,742 s on commit `ff91d1b`, pinned to 7 cores beside run 10, so the aim was not measured on this landing | CI, local run of `.ci/run` with an empty HOME |
+| CI | about 20 minutes | passed in 1,286 s on the landing of commit `4df4813` (tag `v1.1`), 86 s over the aim; a local run on commit `ff91d1b`, pinned to 7 cores beside run 10, passed in 1,742 s | CI of the landing; local run of `.ci/run` with an empty HOME |
 
 ## Open items
 
@@ -114,6 +114,8 @@ those of run 09 on run 08's rebuilt layout.
 - DRC samples 602 of the top's 3,009 windows in each draw. Two draws of
   the ECO level passed (runs 09 and 10), and 12 to 15 windows of each draw
   reach each stream pin row; no deck ran over the whole die.
+- CI took 1,286 s on the landing of commit `4df4813`, 86 s over its
+  20-minute aim.
 
 ## Surviving mutants
 
