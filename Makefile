@@ -5,6 +5,32 @@
 BUILD   := build
 THREADS := 4
 
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# GRADE is empty for release 1.1 (941 ps) and 1125mhz for the 1.125 GHz
+# grade (888 ps). Each grade builds levels of its own, named after it, and
+# its constraints are the release's SDC files at its own period.
+GRADE         ?=
+GRADES        := 1125mhz
+PERIOD_PS_    := 941
+PERIOD_PS_1125mhz := 888
+CLK_PERIOD_PS := $(PERIOD_PS_$(GRADE))
+GRADE_SUFFIX  := $(if $(GRADE),_$(GRADE))
+TILE_LEVEL    := fpa_tile$(GRADE_SUFFIX)
+TOP_LEVEL     := ithaca_fpa$(GRADE_SUFFIX)
+export CLK_PERIOD_PS
+
+# A grade's top gets its pins onto the notch's edges by the release's pin
+# stage, into a folder of its own
+ECO_LEVEL     := $(if $(GRADE),$(TOP_LEVEL)_pins,ithaca_fpa_eco1)
+ECO_VARIANT   := $(if $(GRADE),pins,eco1)
+
+ifeq ($(CLK_PERIOD_PS),)
+$(error GRADE=$(GRADE) is not one of: $(GRADES))
+endif
+
 .DEFAULT_GOAL := all
 
 # ----------------------------------------------------------------------------

@@ -17,10 +17,19 @@ if {[info exists ::SIGNOFF_MODE]} {
 # Clock clk
 # ----------------------------------------------------------------------------
 
+# Release 1.1 runs the compute clock at 941 ps. A speed grade gives its own
+# functional period in CLK_PERIOD_PS, as a Tcl or environment variable.
+set func_period 941.0
+if {[info exists ::CLK_PERIOD_PS]} {
+  set func_period $::CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+  set func_period $::env(CLK_PERIOD_PS)
+}
+
 if {$mode eq "shift"} {
   set clk_period 10000.0
 } else {
-  set clk_period 941.0
+  set clk_period $func_period
 }
 
 create_clock -name clk -period $clk_period [get_ports clk]

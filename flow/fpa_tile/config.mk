@@ -36,7 +36,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 # Floorplan
 # ----------------------------------------------------------------------------
 
--include $(BUILD_DIR)/fpa_tile/floorplan/floorplan.mk
+# A speed grade's settings include these with LAYOUT_LEVEL set to its own level
+LAYOUT_LEVEL ?= fpa_tile
+-include $(BUILD_DIR)/$(LAYOUT_LEVEL)/floorplan/floorplan.mk
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M5

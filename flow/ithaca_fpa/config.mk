@@ -46,7 +46,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # The die is the L polygon. Tiles and SRAMs are placed and fixed by the
 # generated floorplan, so the macro placer finds none left to place.
--include $(BUILD_DIR)/ithaca_fpa/floorplan/floorplan.mk
+# A speed grade's settings include these with LAYOUT_LEVEL set to its own level
+LAYOUT_LEVEL ?= ithaca_fpa
+-include $(BUILD_DIR)/$(LAYOUT_LEVEL)/floorplan/floorplan.mk
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7

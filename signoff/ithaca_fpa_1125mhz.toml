@@ -1,0 +1,97 @@
+# ============================================================================
+# ithaca_fpa_1125mhz.toml   Sign-off of the top level, 1.125 GHz grade
+# ============================================================================
+
+include = ["signoff/ithaca_fpa_1125mhz.limits.toml", "signoff/ithaca_fpa.power.toml"]
+design  = "designs/ithaca_fpa_1125mhz.json"
+patience = 4
+
+[files]
+# The layout after the pin stage, which puts the stream pins onto the
+# notch's edges as in release 1.1
+synth = "build/ithaca_fpa_1125mhz/synth.v"
+def   = "build/ithaca_fpa_1125mhz_pins/final.def"
+gds   = "build/ithaca_fpa_1125mhz_pins/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/ithaca_fpa.sdc"]
+vars = { CLK_PERIOD_PS = "888" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/ithaca_fpa.sdc"]
+vars = { CLK_PERIOD_PS = "888" }
+
+# Every port in shift mode: 30% of the 10 ns shift period outside
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan ports in functional mode: a bound of 10% of the 888 ps clk period
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0888]
+output_ns = [0.0, 0.0888]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fpa_tile"
+lef    = "build/fpa_tile_1125mhz/fpa_tile.lef"
+gds    = "build/fpa_tile_1125mhz/final.gds"
+lib    = { slow = "build/fpa_tile_1125mhz/fpa_tile_slow.lib", fast = "build/fpa_tile_1125mhz/fpa_tile_fast.lib", typical = "build/fpa_tile_1125mhz/fpa_tile_typical.lib" }
+report = "build/signoff/fpa_tile_1125mhz/report.json"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_segment.request"]
+reason = "ring update request into the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_holding.request_seen"]
+reason = "acknowledge back into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_segment.shadow"]
+reason = "shadow register held stable from the request until the acknowledge returns"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan"
