@@ -12,9 +12,11 @@ LAYOUT_BUILD    ?= $(abspath $(BUILD))
 LAYOUT_THREADS  ?= 8
 LAYOUT_CPUS     ?=
 TILES           ?= 12
-TILE_NETLIST    ?= $(LAYOUT_BUILD)/fpa_tile/synth.v
+TILE_LEVEL      ?= fpa_tile
+TOP_LEVEL       ?= ithaca_fpa
+TILE_NETLIST    ?= $(LAYOUT_BUILD)/$(TILE_LEVEL)/synth.v
 TILE_SDC        ?= $(CURDIR)/flow/fpa_tile.sdc
-TOP_NETLIST     ?= $(LAYOUT_BUILD)/ithaca_fpa/synth.v
+TOP_NETLIST     ?= $(LAYOUT_BUILD)/$(TOP_LEVEL)/synth.v
 TOP_SDC         ?= $(CURDIR)/flow/ithaca_fpa.sdc
 PLATFORM_LEFS    = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -26,9 +28,14 @@ layout_own_fpa_tile   = CTS_ARGS="$(CTS_CELLS) -max_skew 25"
 layout_own_ithaca_fpa = CTS_ARGS="$(CTS_CELLS) -max_skew 40" \
                         PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/layout_top_global_route.tcl \
                         POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/layout_top_detail_route.tcl
+layout_own_fpa_tile_1125mhz   = $(layout_own_fpa_tile)
+layout_own_ithaca_fpa_1125mhz = $(layout_own_ithaca_fpa)
 
+# A level's folder, work area and settings go by the level's name (a speed
+# grade's levels carry the grade), its results by the design's.
+layout_design   = $(if $(filter fpa_tile%,$(1)),fpa_tile,ithaca_fpa)
 layout_work     = $(LAYOUT_BUILD)/$(1)/orfs
-layout_results  = $(call layout_work,$(1))/results/asap7/$(1)/base
+layout_results  = $(call layout_work,$(1))/results/asap7/$(call layout_design,$(1))/base
 
 # The synthesized netlist stands in for the flow's own synthesis: its two
 # products are copied in and marked old, so make never rebuilds them.
@@ -75,8 +82,8 @@ layout_eco      = for pass in slow fast check; do \
                     corner=$$pass; [ $$pass = check ] && corner=slow; \
                     $(call layout_flow,$(1),$(2),$(3)) run RUN_SCRIPT=$(CURDIR)/tools/layout_eco.tcl \
                       ECO_PASS=$$pass ECO_SDC=$(3) CORNERS=$$corner RUN_LOG_NAME_STEM=5_4_eco_$$pass > /dev/null && \
-                    grep -h 'FLW-007[0134]' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log && \
-                    grep -q 'FLW-0075' $(call layout_work,$(1))/logs/asap7/$(1)/base/5_4_eco_$$pass.log || exit 1; \
+                    grep -h 'FLW-007[0134]' $(call layout_work,$(1))/logs/asap7/$(call layout_design,$(1))/base/5_4_eco_$$pass.log && \
+                    grep -q 'FLW-0075' $(call layout_work,$(1))/logs/asap7/$(call layout_design,$(1))/base/5_4_eco_$$pass.log || exit 1; \
                   done
 
 # ----------------------------------------------------------------------------
@@ -85,49 +92,49 @@ layout_eco      = for pass in slow fast check; do \
 
 floorplan-tile:
 	python3 flow/floorplan.py fpa_tile --tiles $(TILES) --netlist $(TILE_NETLIST) \
-	  --lef $(PLATFORM_LEFS) --out $(LAYOUT_BUILD)/fpa_tile/floorplan
-	$(call layout_import,fpa_tile,$(TILE_NETLIST),$(TILE_SDC))
-	$(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) floorplan
-	$(call layout_save,fpa_tile,2_floorplan)
+	  --lef $(PLATFORM_LEFS) --out $(LAYOUT_BUILD)/$(TILE_LEVEL)/floorplan
+	$(call layout_import,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC))
+	$(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) floorplan
+	$(call layout_save,$(TILE_LEVEL),2_floorplan)
 
 place-tile:
-	$(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) place
-	$(call layout_save,fpa_tile,3_place)
+	$(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) place
+	$(call layout_save,$(TILE_LEVEL),3_place)
 
 cts-tile:
-	$(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) clean_cts cts
-	$(call layout_save,fpa_tile,4_cts)
+	$(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) clean_cts cts
+	$(call layout_save,$(TILE_LEVEL),4_cts)
 
 route-tile:
-	$(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) clean_route route
-	$(call layout_save,fpa_tile,5_1_grt)
-	$(call layout_save,fpa_tile,5_route)
+	$(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) clean_route route
+	$(call layout_save,$(TILE_LEVEL),5_1_grt)
+	$(call layout_save,$(TILE_LEVEL),5_route)
 
 eco-tile:
-	$(call layout_eco,fpa_tile,$(TILE_NETLIST),$(TILE_SDC))
-	$(call layout_save,fpa_tile,5_route)
+	$(call layout_eco,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC))
+	$(call layout_save,$(TILE_LEVEL),5_route)
 
 final-tile:
-	$(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) clean_finish finish
-	$(call layout_save,fpa_tile,6_final)
-	$(call layout_final,fpa_tile,$(TILE_NETLIST),$(TILE_SDC))
+	$(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) clean_finish finish
+	$(call layout_save,$(TILE_LEVEL),6_final)
+	$(call layout_final,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC))
 
 # The views come from the routed tile, one session for each corner: with
 # several loaded, the fast view would take the slow clock-to-output. The
 # SDC loses its driving cells, which the timing model would otherwise count
 # into every arc.
 abstract-tile:
-	cp $(call layout_results,fpa_tile)/6_final.odb $(call layout_results,fpa_tile)/6_9_abstract.odb
-	cp $(call layout_results,fpa_tile)/6_final.spef $(call layout_results,fpa_tile)/6_9_abstract.spef
-	grep -v set_driving_cell $(call layout_results,fpa_tile)/6_final.sdc \
-	  > $(call layout_results,fpa_tile)/6_9_abstract.sdc
+	cp $(call layout_results,$(TILE_LEVEL))/6_final.odb $(call layout_results,$(TILE_LEVEL))/6_9_abstract.odb
+	cp $(call layout_results,$(TILE_LEVEL))/6_final.spef $(call layout_results,$(TILE_LEVEL))/6_9_abstract.spef
+	grep -v set_driving_cell $(call layout_results,$(TILE_LEVEL))/6_final.sdc \
+	  > $(call layout_results,$(TILE_LEVEL))/6_9_abstract.sdc
 	for corner in slow fast typical; do \
-	  $(call layout_flow,fpa_tile,$(TILE_NETLIST),$(TILE_SDC)) do-generate_abstract \
+	  $(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) do-generate_abstract \
 	    ABSTRACT_SOURCE=6_9_abstract CORNERS=$$corner || exit 1; \
 	done
-	cp $(call layout_results,fpa_tile)/fpa_tile.lef $(call layout_results,fpa_tile)/fpa_tile_slow.lib \
-	  $(call layout_results,fpa_tile)/fpa_tile_fast.lib $(call layout_results,fpa_tile)/fpa_tile_typical.lib \
-	  $(LAYOUT_BUILD)/fpa_tile/
+	cp $(call layout_results,$(TILE_LEVEL))/fpa_tile.lef $(call layout_results,$(TILE_LEVEL))/fpa_tile_slow.lib \
+	  $(call layout_results,$(TILE_LEVEL))/fpa_tile_fast.lib $(call layout_results,$(TILE_LEVEL))/fpa_tile_typical.lib \
+	  $(LAYOUT_BUILD)/$(TILE_LEVEL)/
 
 # ----------------------------------------------------------------------------
 # Top
@@ -135,32 +142,32 @@ abstract-tile:
 
 floorplan-top:
 	python3 flow/floorplan.py ithaca_fpa --tiles $(TILES) \
-	  --tile-lef $(LAYOUT_BUILD)/fpa_tile/fpa_tile.lef --out $(LAYOUT_BUILD)/ithaca_fpa/floorplan
-	$(call layout_import,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC))
-	$(call layout_flow,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC)) floorplan
-	$(call layout_save,ithaca_fpa,2_floorplan)
+	  --tile-lef $(LAYOUT_BUILD)/$(TILE_LEVEL)/fpa_tile.lef --out $(LAYOUT_BUILD)/$(TOP_LEVEL)/floorplan
+	$(call layout_import,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC))
+	$(call layout_flow,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC)) floorplan
+	$(call layout_save,$(TOP_LEVEL),2_floorplan)
 
 place-top:
-	$(call layout_flow,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC)) place
-	$(call layout_save,ithaca_fpa,3_place)
+	$(call layout_flow,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC)) place
+	$(call layout_save,$(TOP_LEVEL),3_place)
 
 cts-top:
-	$(call layout_flow,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC)) clean_cts cts
-	$(call layout_save,ithaca_fpa,4_cts)
+	$(call layout_flow,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC)) clean_cts cts
+	$(call layout_save,$(TOP_LEVEL),4_cts)
 
 route-top:
-	$(call layout_flow,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC)) clean_route route
-	$(call layout_save,ithaca_fpa,5_1_grt)
-	$(call layout_save,ithaca_fpa,5_route)
+	$(call layout_flow,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC)) clean_route route
+	$(call layout_save,$(TOP_LEVEL),5_1_grt)
+	$(call layout_save,$(TOP_LEVEL),5_route)
 
 eco-top:
-	$(call layout_eco,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC))
-	$(call layout_save,ithaca_fpa,5_route)
+	$(call layout_eco,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC))
+	$(call layout_save,$(TOP_LEVEL),5_route)
 
 final-top:
-	$(call layout_flow,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC)) clean_finish finish
-	$(call layout_save,ithaca_fpa,6_final)
-	$(call layout_final,ithaca_fpa,$(TOP_NETLIST),$(TOP_SDC))
+	$(call layout_flow,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC)) clean_finish finish
+	$(call layout_save,$(TOP_LEVEL),6_final)
+	$(call layout_final,$(TOP_LEVEL),$(TOP_NETLIST),$(TOP_SDC))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -169,10 +176,10 @@ final-top:
 layout-pictures:
 	mkdir -p $(LAYOUT_BUILD)/pictures
 	for stage in placed:3_place routed:final; do \
-	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_BUILD)/fpa_tile/$${stage#*:}.def \
-	    LAYOUT_PNG=$(LAYOUT_BUILD)/pictures/fpa_tile_$${stage%:*}.png \
+	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_BUILD)/$(TILE_LEVEL)/$${stage#*:}.def \
+	    LAYOUT_PNG=$(LAYOUT_BUILD)/pictures/$(TILE_LEVEL)_$${stage%:*}.png \
 	    openroad -exit flow/picture.tcl || exit 1; \
-	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_BUILD)/ithaca_fpa/$${stage#*:}.def \
-	    LAYOUT_PNG=$(LAYOUT_BUILD)/pictures/ithaca_fpa_$${stage%:*}.png LAYOUT_LEFS="$(LAYOUT_BUILD)/fpa_tile/fpa_tile.lef" \
+	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_BUILD)/$(TOP_LEVEL)/$${stage#*:}.def \
+	    LAYOUT_PNG=$(LAYOUT_BUILD)/pictures/$(TOP_LEVEL)_$${stage%:*}.png LAYOUT_LEFS="$(LAYOUT_BUILD)/$(TILE_LEVEL)/fpa_tile.lef" \
 	    openroad -exit flow/picture.tcl || exit 1; \
 	done

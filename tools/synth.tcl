@@ -46,7 +46,12 @@ set_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* DFF*_ASAP7_75t_SL}
 # SLVT counts as leakier by this share, which keeps it to the latest paths.
 # Layout loses time that the estimate does not see, so paths get a further
 # 5% late derate here.
-set_layout_estimate -figures {leak_price 0.25 derate 0.05}
+# A speed grade may replace these figures in SYNTH_FIGURES.
+set figures {leak_price 0.25 derate 0.05}
+if {[info exists ::env(SYNTH_FIGURES)] && $::env(SYNTH_FIGURES) ne ""} {
+  set figures $::env(SYNTH_FIGURES)
+}
+set_layout_estimate -figures $figures
 
 # ----------------------------------------------------------------------------
 # Design

@@ -6,8 +6,8 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SIM_VERSION   := $(shell poppy --version 2>/dev/null)
 EQ_VERSION    := $(shell eqcheck --version 2>/dev/null)
 
-TILE_DIR := $(BUILD)/fpa_tile
-TOP_DIR  := $(BUILD)/ithaca_fpa
+TILE_DIR := $(BUILD)/$(or $(TILE_LEVEL),fpa_tile)
+TOP_DIR  := $(BUILD)/$(or $(TOP_LEVEL),ithaca_fpa)
 LINT_DIR := $(BUILD)/lint
 SIM_DIR  := $(BUILD)/sim
 
@@ -122,19 +122,23 @@ $(TILE_SIM_DIR)/verilator/%.log: $(TILE_VERILATOR_BIN) FORCE
 
 .PHONY: synth-tile synth-top
 
+# A grade's synthesis aims at its own period and may take its own estimate
+# figures (SYNTH_FIGURES), so both are part of the stamp.
 SYNTH_INPUTS = tools/synth.tcl flow/$(1).sdc
+SYNTH_STAMP  = $(SYNTH_VERSION) period $(CLK_PERIOD_PS) $(SYNTH_FIGURES)
 SYNTH_CMD    = mkdir -p $(1) && \
+  SYNTH_FIGURES="$(SYNTH_FIGURES)" \
   gatesyn tools/synth.tcl $(2) $(1) $(THREADS) $(3) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 
 synth-tile: $(TILE_DIR)/synth.v
 synth-top:  $(TOP_DIR)/synth.v
 
 $(TILE_DIR)/synth.v: FORCE
-	@$(call stage,$@,$(TILE_RTL) $(call SYNTH_INPUTS,fpa_tile),$(call SYNTH_CMD,$(TILE_DIR),fpa_tile,$(TILE_RTL)),$(SYNTH_VERSION))
+	@$(call stage,$@,$(TILE_RTL) $(call SYNTH_INPUTS,fpa_tile),$(call SYNTH_CMD,$(TILE_DIR),fpa_tile,$(TILE_RTL)),$(SYNTH_STAMP))
 	@grep -h "FLOW-04" $(TILE_DIR)/synth.log || true
 
 $(TOP_DIR)/synth.v: FORCE
-	@$(call stage,$@,$(TOP_RTL) $(call SYNTH_INPUTS,ithaca_fpa),$(call SYNTH_CMD,$(TOP_DIR),ithaca_fpa,$(TOP_RTL)),$(SYNTH_VERSION))
+	@$(call stage,$@,$(TOP_RTL) $(call SYNTH_INPUTS,ithaca_fpa),$(call SYNTH_CMD,$(TOP_DIR),ithaca_fpa,$(TOP_RTL)),$(SYNTH_STAMP))
 	@grep -h "FLOW-04" $(TOP_DIR)/synth.log || true
 
 # ----------------------------------------------------------------------------
