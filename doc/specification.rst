@@ -507,3 +507,213 @@ most 25% of the cells, and LVT is the default.
 
 The RTL is ready to freeze: both levels are routed and the tile passes
 the sign-off.
+
+10. Speed grade 1.125 GHz
+=========================
+
+The 1.125 GHz grade closes the design of release 1.1 with ``clk`` at
+888 ps (1.125 GHz, rounded down to the picosecond). Its levels are
+``fpa_tile_1125mhz`` and ``ithaca_fpa_1125mhz``, and their constraints are
+those of release 1.1 with ``CLK_PERIOD_PS`` set to 888. Synthesis, the Vt
+mix, placement, the clock trees, repair and routing are done again for the
+new period. The levels of release 1.1 stay as they are.
+
+10.1 Unchanged items
+--------------------
+
+The grade keeps the items in the following table as release 1.1 gives
+them.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+RTL, function, cycle behaviour  release 1.1, with ``pass_cycles`` at most
+                                6,600
+Tile count                      12
+Outlines                        tile 85.56 x 112.344 um, top L in
+                                582.336 x 505.44 um
+Floorplan                       arms, hub, banks and relays of section 8
+Top-level pins                  on the notch's edges, as in release 1.1
+``ring_clk``                    20 ns, asynchronous
+Scan shift                      every clock at 10 ns
+Top port delays                 write stream 360 ps, result stream 400 ps,
+                                ring 10 ns
+Uncertainty                     25 ps setup, 8 ps hold
+Derates                         5% on cells and nets, 10% on the SRAMs
+Skew through the hierarchy      at most 100 ps
+Static IR drop                  0.75% in the tile, 2.25% at the top
+Layers                          tile M1 to M5, top M1 to M7, M8 and M9 for
+                                power
+SLVT share                      at most 25% of the cells
+Tile utilization                60%
+==============================  ==============================================
+
+The period is 53 ps shorter. Budgets given as shares of the period shrink
+with it, and a path inside the top that meets a port delay fixed in time
+loses the whole 53 ps. A path between two registers of ``clk`` loses
+53 ps of slack on an unchanged layout. The worst setup path of the top in
+run 10 runs between registers at +16.6 ps, and the layout of release 1.1
+therefore does not meet 888 ps as it stands.
+
+The figures of this section are budgets derived from the constraints. No
+layout of the grade is timed in them, and those that rest on the typical
+views of the SRAMs or on the wire data of the kit are estimates.
+
+10.2 Tile ports
+---------------
+
+The inputs of the tile (``bc_*``, ``tile_id`` and ``chain_in_*``) take 55%
+of the period outside and its outputs (``chain_out_*``) 45%, against the
+mean clock arrival at the registers of the tile. What remains inside,
+after the setup uncertainty, covers the path between the pin and its
+register under the 5% derates. The budgets are given in the following
+table, in ps.
+
+====================  ==========  ==========  ==========================
+Budget                941 ps      888 ps      Derivation at 888 ps
+====================  ==========  ==========  ==========================
+Inputs, outside       517.55      488.4       0.55 x 888
+Inputs, inside        398.45      374.6       888 - 488.4 - 25
+Outputs, outside      423.45      399.6       0.45 x 888
+Outputs, inside       492.55      463.4       888 - 399.6 - 25
+====================  ==========  ==========  ==========================
+
+10.3 Scan ports
+---------------
+
+The scan ports of the tile take the same shares as its other pins in both
+modes. In functional mode ``scan_en`` and ``scan_in`` have the input
+budgets of section 10.2 and ``scan_out`` the output budgets. In scan
+shift the ports of the tile take 55% and 45% of the 10 ns shift period
+(5,500 ps and 4,500 ps), as in release 1.1.
+
+The scan ports of the top take 10% of the period of their chain's clock
+outside in functional mode and 30% of the 10 ns shift period in scan
+shift. Only the functional budget of the ``clk`` chains (``scan_en`` and
+the ``scan_in`` and ``scan_out`` bits of those chains) changes. The
+highest chain holds the ``ring_clk`` flops. The budgets are given in the
+following table, in ps.
+
+=========================================  ==========  ==========  ====================
+Budget                                     941 ps      888 ps      Derivation at 888 ps
+=========================================  ==========  ==========  ====================
+``clk`` chains, functional, outside        94.1        88.8        0.10 x 888
+``clk`` chains, functional, inside         821.9       774.2       888 - 88.8 - 25
+``ring_clk`` chain, functional, outside    2,000       2,000       0.10 x 20,000
+All scan ports, shift, outside             3,000       3,000       0.30 x 10,000
+All scan ports, shift, inside              6,975       6,975       10,000 - 3,000 - 25
+=========================================  ==========  ==========  ====================
+
+10.4 Stream and ring ports of the top
+-------------------------------------
+
+The delays of the stream ports are fixed in time, and the path inside the
+top between a stream port and its register at the pin loses the whole
+53 ps. The write inputs are ``wr_valid``, ``wr_data`` and ``wr_last``, and
+the result outputs ``res_valid``, ``res_data`` and ``res_last``. The
+budgets are given in the following table, in ps.
+
+===============================  =======  ==============================  ==============================
+Path                             Outside  Inside at 941 ps                Inside at 888 ps
+===============================  =======  ==============================  ==============================
+Write inputs to their registers  360      941 - 360 - 25 = 556            888 - 360 - 25 = 503
+Register to ``wr_ready``         360      941 - 360 - 25 = 556            888 - 360 - 25 = 503
+Register to the result outputs   400      941 - 400 - 25 = 516            888 - 400 - 25 = 463
+``res_ready`` to its register    400      941 - 400 - 25 = 516            888 - 400 - 25 = 463
+Ring ports, on ``ring_clk``      10,000   20,000 - 10,000 - 25 = 9,975    20,000 - 10,000 - 25 = 9,975
+===============================  =======  ==============================  ==============================
+
+The outside share of the period rises from 38.3% to 40.5% on the write
+stream and from 42.5% to 45.0% on the result stream. The ring ports are
+timed on ``ring_clk`` and do not change.
+
+10.5 Relay hops
+---------------
+
+Section 8 bounds each relay hop at 220 um (root to relay A about 160 um,
+relay A to relay B about 200 um), and the project's relay check holds that
+limit. The bound follows from the floorplan, with relay A midway along
+each arm, and release 1.1 gives no timing derivation of it. It is derived
+here for 888 ps.
+
+A hop runs from one relay register to the next through repeaters only.
+Its route takes what is left of the period after the setup uncertainty,
+the clock to output of the launching register, the setup of the capturing
+register and the skew between the two stages, taken at its limit. The two
+register figures are read from the slow-corner Liberty tables of the scan
+flop of the relay registers, ``SDFHx1_ASAP7_75t_R``. Its clock to output
+is at most 125 ps at a clock slew up to 40 ps and a load up to 6 fF, or
+131 ps with the 5% late derate, and its setup is about 40 ps.
+
+The wire delay is an estimate and not a measurement. A route repeated
+with ``BUFx4_ASAP7_75t_L`` at the spacing that gives the least delay per
+um was worked out from the resistance and capacitance per layer that the
+kit gives for estimated parasitics (M5 19.3 ohm/um and 0.172 fF/um, M6
+11.9 ohm/um and 0.176 fF/um) and from the slow-corner Liberty tables of
+the buffer. The buffer delay is taken at the lumped load of its segment,
+the wire as its Elmore delay, and the slew is carried from stage to
+stage. This gives 0.71 ps/um on M6 with a repeater every 175 um and
+0.83 ps/um on M5 with one every 135 um, or 0.75 and 0.87 ps/um with the
+5% late derate.
+
+The hop budget is given in the following table, in ps unless stated.
+
+==================================  ==========  ==========  ==========================
+Item                                941 ps      888 ps      Derivation at 888 ps
+==================================  ==========  ==========  ==========================
+Period                              941         888
+Setup uncertainty                   25          25
+Clock to output, relay register     131         131         125 x 1.05
+Setup, relay register               40          40
+Skew between the two stages         100         100         the limit of section 7
+Left for the route                  645         592         888 - 25 - 131 - 40 - 100
+Route length on M6                  860 um      789 um      592 / 0.75
+Route length on M5                  741 um      680 um      592 / 0.87
+A 220 um hop on M5                  191         191         220 x 0.87
+==================================  ==========  ==========  ==========================
+
+By this estimate a hop of 220 um takes about 191 ps of the 592 ps left at
+888 ps. The 220 um bound therefore still holds at 888 ps and is not
+tightened.
+
+The laid-out hops are slower than a repeated route. In run 10 the latest
+data arrival at relay B 1.0 is 1,274.7 ps (flat timing), and no register
+has its clock later than 573.3 ps (skew check), so the data path of that
+hop takes at least 701 ps. Its timing is set by the cells on the hop more
+than by its length, and the length bound does not replace the flat timing
+of the broadcast tree at the period of the grade. Run 10 gives the worst
+hop, relay A 1 to relay B 1.0, +154.6 ps of setup slack at the slow
+corner at 941 ps. A shorter period moves the required time of each hop by
+the difference, and the same layout would keep +154.6 - 53 = +101.6 ps at
+888 ps. The hold slack of the hops does not depend on the period.
+
+10.6 SRAM paths
+---------------
+
+The Liberty views of the SRAMs are typical only (25 C, 0.7 V). Their
+delays carry a 10% late derate, and each figure through an SRAM is an
+estimate. In the kit ``fakeram7_256x256`` and ``fakeram_256x64`` have the
+same timing. The clock to ``rd_out`` is 218 ps, and ``addr_in``,
+``wd_in``, ``we_in`` and ``ce_in`` have a setup and a hold of 50 ps each.
+The derate acts on the delays of the macros and not on their setup and
+hold checks, and the setup stays at 50 ps. Their minimum clock period is
+157 ps. The budgets are given in the following table, in ps.
+
+============================  ==========  ==========  ==============================
+Path                          941 ps      888 ps      Derivation at 888 ps
+============================  ==========  ==========  ==============================
+Clock to ``rd_out``           239.8       239.8       218 x 1.10
+Read path after ``rd_out``    676.2       623.2       888 - 25 - 239.8, for the bank
+                                                      mux, the wiring and the read
+                                                      register's setup
+Write data and address path   866         813         888 - 25 - 50, for the clock
+                                                      to output of the shared
+                                                      registers, the wiring and
+                                                      the hold buffers
+============================  ==========  ==========  ==============================
+
+The SRAMs are clocked slightly ahead of their input registers
+(section 9). That adds to the budget of the read path and takes the same
+time from that of the write data and address path, and the table leaves
+it out. The 50 ps hold of the macros does not depend on the period and is
+met as in release 1.1.
