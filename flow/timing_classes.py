@@ -53,7 +53,7 @@ def tile_class(mode, start, end):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["tile", "top"], required=True)
-    parser.add_argument("--worst", type=int, default=2)
+    parser.add_argument("--worst", type=int, default=2, help="paths listed for each class")
     parser.add_argument("reports", nargs="+", help="MODE:CORNER:FILE from failing_paths.tcl")
     args = parser.parse_args()
 
@@ -73,11 +73,12 @@ def main():
                 key = (mode, corner, check, classify(mode, start, end))
                 rows.setdefault(key, []).append((float(slack), start, end))
 
-    print(f"{'mode':6} {'corner':6} {'check':6} {'class':38} {'endpoints':>9} {'WNS ps':>8} {'TNS ps':>9}")
+    # Endpoints and TNS count the failing ones, WNS the worst listed
+    print(f"{'mode':6} {'corner':6} {'check':6} {'class':38} {'failing':>8} {'WNS ps':>8} {'TNS ps':>9}")
     for key in sorted(rows):
         paths = sorted(rows[key])
-        total = sum(slack for slack, _, _ in paths)
-        print(f"{key[0]:6} {key[1]:6} {key[2]:6} {key[3]:38} {len(paths):9d} {paths[0][0]:8.1f} {total:9.1f}")
+        failing = [slack for slack, _, _ in paths if slack < 0]
+        print(f"{key[0]:6} {key[1]:6} {key[2]:6} {key[3]:38} {len(failing):8d} {paths[0][0]:8.1f} {sum(failing):9.1f}")
     print()
     for key in sorted(rows):
         for slack, start, end in sorted(rows[key])[:args.worst]:
