@@ -183,3 +183,38 @@ layout-pictures:
 	    LAYOUT_PNG=$(LAYOUT_BUILD)/pictures/$(TOP_LEVEL)_$${stage%:*}.png LAYOUT_LEFS="$(LAYOUT_BUILD)/$(TILE_LEVEL)/fpa_tile.lef" \
 	    openroad -exit flow/picture.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Failing endpoints by path class
+# ----------------------------------------------------------------------------
+
+# Times a level's final database at this grade's period, with the sign-off's
+# extraction of that level, in both modes at the slow and fast corners, and
+# groups the endpoints within TIMING_MARGIN_PS of failing by path class.
+# TIMING_LEVEL names the layout folder, TIMING_SIGNOFF the sign-off run.
+TIMING_LEVEL     ?= $(TOP_LEVEL)
+TIMING_SIGNOFF   ?= $(TIMING_LEVEL)
+TIMING_MARGIN_PS ?= 0
+TIMING_OUT        = $(LAYOUT_BUILD)/timing/$(TIMING_LEVEL)_$(CLK_PERIOD_PS)ps
+timing_kind       = $(if $(filter fpa_tile%,$(TIMING_LEVEL)),tile,top)
+timing_config     = $(patsubst %_pins,%,$(patsubst %_eco1,%,$(TIMING_LEVEL)))
+
+.PHONY: timing-classes
+
+timing-classes:
+	mkdir -p $(TIMING_OUT)
+	for corner in slow fast; do \
+	  libs=`$(call layout_flow,$(timing_config),$(TILE_NETLIST),$(TILE_SDC)) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[^:]*: *//'`; \
+	  spef=$(LAYOUT_BUILD)/signoff/$(TIMING_SIGNOFF)/parasitics/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	  for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode SLACK_MARGIN_PS=$(TIMING_MARGIN_PS) LAYOUT_LIBS="$$libs" \
+	    LAYOUT_ODB=$(LAYOUT_BUILD)/$(TIMING_LEVEL)/6_final.odb LAYOUT_SPEF=$$spef \
+	    LAYOUT_SDC=$(CURDIR)/flow/$(call layout_design,$(TIMING_LEVEL)).sdc \
+	    PATHS_OUT=$(TIMING_OUT)/$${mode}_$$corner.tsv \
+	    $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS)) $(LAYOUT_TOOL) -threads 2 -exit $(CURDIR)/flow/failing_paths.tcl \
+	      > $(TIMING_OUT)/$${mode}_$$corner.log 2>&1 || { tail -5 $(TIMING_OUT)/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/timing_classes.py --level $(timing_kind) --worst 3 \
+	  $(foreach mode,func shift,$(foreach corner,slow fast,$(mode):$(corner):$(TIMING_OUT)/$(mode)_$(corner).tsv)) \
+	  | tee $(TIMING_OUT)/classes.txt
