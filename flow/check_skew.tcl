@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] flat_design.tcl]
+puts [format "SKEW %-5s clk period %.1f ps" $corner [get_property [get_clocks clk] period]]
 
 set max_skew 100.0
 

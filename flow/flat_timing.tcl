@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] flat_design.tcl]
+puts [format "FLAT %-5s clk period %.1f ps" $corner [get_property [get_clocks clk] period]]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
