@@ -2,21 +2,27 @@
 # checks.mk   The project's own checks of netlists and layouts
 # ============================================================================
 
-CHECK_DIR     := $(BUILD)/checks
+CHECK_DIR     := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_CPUS    ?= 12-14
 CHECK_THREADS ?= 3
 CHECK_PIN     := taskset -c $(CHECK_CPUS)
 CHECK_LAYOUT  := /usr/local/bin/laypnr
 CHECK_SIM     := poppy sim
 
-# The top's layout that the checks read: the pin ECO's by default, or
-# release 1.0's with CHECK_TOP=ithaca_fpa. Both hold the module ithaca_fpa.
-CHECK_TOP     ?= ithaca_fpa_eco1
+# The layouts that the checks read are those of the grade in GRADE. The
+# top is the level after the pin stage by default, or release 1.0's with
+# CHECK_TOP=ithaca_fpa. Every top folder holds the module ithaca_fpa.
+CHECK_TILE    := $(or $(TILE_LEVEL),fpa_tile)
+CHECK_TOP     ?= $(or $(ECO_LEVEL),ithaca_fpa_eco1)
+
+# The module in a layout folder, whatever its grade or stage
+check_design   = $(if $(filter fpa_tile%,$(1)),fpa_tile,ithaca_fpa)
 
 # The routed database where there is one, else the last stage that exists
 check_odb      = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/4_cts.odb) $(BUILD)/$(1)/3_place.odb)
 check_def      = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/4_cts.def) $(BUILD)/$(1)/3_place.def)
-check_spef     = $(firstword $(wildcard $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef))
+check_spef     = $(firstword $(wildcard $(BUILD)/$(1)/final.spef \
+                   $(BUILD)/$(1)/orfs/results/asap7/$(call check_design,$(1))/base/6_final.spef))
 
 .PHONY: checks check-scan check-scan-tile check-scan-top check-reset-x check-reset-random check-vt \
         check-relays check-skew check-flat-timing check-netlists
@@ -57,14 +63,14 @@ write_netlist = mkdir -p $(CHECK_DIR)/$(1) && \
   cd $(CHECK_DIR)/$(1) && \
   LAYOUT_ODB=$(abspath $(call check_odb,$(1))) LAYOUT_NETLIST=$(abspath $(CHECK_DIR))/$(1)/netlist.v \
   $(if $(call check_spef,$(1)),,LAYOUT_SPEF=$(abspath $(CHECK_DIR))/$(1)/estimate.spef \
-    LAYOUT_LIBS="$(CHECK_SLOW_LIBS) $(if $(filter ithaca_fpa%,$(1)),$(abspath $(BUILD))/fpa_tile/fpa_tile_slow.lib)" \
+    LAYOUT_LIBS="$(CHECK_SLOW_LIBS) $(if $(filter ithaca_fpa%,$(1)),$(abspath $(BUILD))/$(CHECK_TILE)/fpa_tile_slow.lib)" \
     PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7) \
   $(CHECK_PIN) $(CHECK_LAYOUT) -threads 1 -exit $(CURDIR)/flow/write_netlist.tcl > netlist.log 2>&1 || \
   { tail -20 netlist.log; exit 1; }; \
   echo "$(1): netlist of $(call check_odb,$(1))"
 
 check-netlists:
-	$(call write_netlist,fpa_tile)
+	$(call write_netlist,$(CHECK_TILE))
 	$(call write_netlist,$(CHECK_TOP))
 
 check_parasitics = $(or $(call check_spef,$(1)),$(CHECK_DIR)/$(1)/estimate.spef)
@@ -75,10 +81,9 @@ check_parasitics = $(or $(call check_spef,$(1)),$(CHECK_DIR)/$(1)/estimate.spef)
 
 # The tile's chains pass through the tiles' ports at the top, where the
 # tiles are empty shells, so they are judged at tile level only.
-# $(call scan_shift,LEVEL,MODELS), where LEVEL is a layout folder whose
-# netlist holds the module of the same name up to the first _eco
-scan_shift = python3 tests/check_scan_shift.py prepare $(CHECK_DIR)/$(1)/netlist.v --level $(firstword $(subst _eco, ,$(1))) \
-    --tile-netlist $(CHECK_DIR)/fpa_tile/netlist.v --out $(CHECK_DIR)/$(1)/scan > $(CHECK_DIR)/$(1)/scan.log && \
+# $(call scan_shift,LEVEL,MODELS), where LEVEL is a layout folder
+scan_shift = python3 tests/check_scan_shift.py prepare $(CHECK_DIR)/$(1)/netlist.v --level $(call check_design,$(1)) \
+    --tile-netlist $(CHECK_DIR)/$(CHECK_TILE)/netlist.v --out $(CHECK_DIR)/$(1)/scan > $(CHECK_DIR)/$(1)/scan.log && \
   cat $(CHECK_DIR)/$(1)/scan.log && \
   eval $$(tail -1 $(CHECK_DIR)/$(1)/scan.log) && \
   { $(CHECK_PIN) $(CHECK_SIM) --top scan_shift_tb -nospecify --threads $(CHECK_THREADS) \
@@ -90,11 +95,11 @@ scan_shift = python3 tests/check_scan_shift.py prepare $(CHECK_DIR)/$(1)/netlist
 check-scan: check-scan-tile check-scan-top
 
 check-scan-tile: $(CELL_MODELS)
-	$(call write_netlist,fpa_tile)
-	$(call scan_shift,fpa_tile,)
+	$(call write_netlist,$(CHECK_TILE))
+	$(call scan_shift,$(CHECK_TILE),)
 
 check-scan-top: $(CELL_MODELS)
-	$(call write_netlist,fpa_tile)
+	$(call write_netlist,$(CHECK_TILE))
 	$(call write_netlist,$(CHECK_TOP))
 	$(call scan_shift,$(CHECK_TOP),tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv)
 
@@ -148,11 +153,11 @@ check-reset-random:
 # ----------------------------------------------------------------------------
 
 check-vt:
-	python3 tests/check_vt.py $(call check_def,fpa_tile)
+	python3 tests/check_vt.py $(call check_def,$(CHECK_TILE))
 	python3 tests/check_vt.py $(call check_def,$(CHECK_TOP))
 
 check-relays:
-	python3 tests/check_relays.py $(call check_def,$(CHECK_TOP)) --tile-lef $(BUILD)/fpa_tile/fpa_tile.lef
+	python3 tests/check_relays.py $(call check_def,$(CHECK_TOP)) --tile-lef $(BUILD)/$(CHECK_TILE)/fpa_tile.lef
 
 # ----------------------------------------------------------------------------
 # Skew and flat timing through the hierarchy
@@ -160,10 +165,15 @@ check-relays:
 
 # $(call flat_run,SCRIPT,CORNER,LIBS,LOG)
 flat_run = FLAT_CORNER=$(2) FLAT_LIBS="$(3)" \
-  FLAT_TILE_NETLIST=$(CHECK_DIR)/fpa_tile/netlist.v FLAT_TOP_NETLIST=$(CHECK_DIR)/$(CHECK_TOP)/netlist.v \
-  FLAT_TILE_SPEF=$(call check_parasitics,fpa_tile) FLAT_TOP_SPEF=$(call check_parasitics,$(CHECK_TOP)) \
+  FLAT_TILE_NETLIST=$(CHECK_DIR)/$(CHECK_TILE)/netlist.v FLAT_TOP_NETLIST=$(CHECK_DIR)/$(CHECK_TOP)/netlist.v \
+  FLAT_TILE_SPEF=$(call check_parasitics,$(CHECK_TILE)) FLAT_TOP_SPEF=$(call check_parasitics,$(CHECK_TOP)) \
   FLAT_SDC=$(or $(FLAT_SDC),$(CURDIR)/flow/ithaca_fpa.sdc) \
   $(CHECK_PIN) $(CHECK_LAYOUT) -threads $(CHECK_THREADS) -exit $(CURDIR)/flow/$(1) > $(4) 2>&1
+
+# $(call flat_period,PREFIX,LOG) fails unless the run timed clk at the
+# grade's period, which the SDC takes from the environment
+flat_period = grep -q "^$(1) $$corner  *clk period $(CLK_PERIOD_PS)\.0 ps" $(2) || \
+  { echo "$(1) FAIL: the $$corner run did not time clk at $(CLK_PERIOD_PS) ps"; false; }
 
 check-skew: check-netlists
 	@status=0; for corner in slow fast; do \
@@ -171,6 +181,7 @@ check-skew: check-netlists
 	  $(call flat_run,check_skew.tcl,$$corner,$$libs,$(CHECK_DIR)/skew_$$corner.log); \
 	  grep -h "^SKEW" $(CHECK_DIR)/skew_$$corner.log || tail -5 $(CHECK_DIR)/skew_$$corner.log; \
 	  grep -q "^SKEW PASS" $(CHECK_DIR)/skew_$$corner.log || status=1; \
+	  $(call flat_period,SKEW,$(CHECK_DIR)/skew_$$corner.log) || status=1; \
 	done; exit $$status
 
 check-flat-timing: check-netlists
@@ -179,6 +190,7 @@ check-flat-timing: check-netlists
 	  $(call flat_run,flat_timing.tcl,$$corner,$$libs,$(CHECK_DIR)/flat_$$corner.log); \
 	  grep -h "^HOP\|^FLAT" $(CHECK_DIR)/flat_$$corner.log || tail -5 $(CHECK_DIR)/flat_$$corner.log; \
 	  grep -q "^FLAT TIMING PASS" $(CHECK_DIR)/flat_$$corner.log || status=1; \
+	  $(call flat_period,FLAT,$(CHECK_DIR)/flat_$$corner.log) || status=1; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -188,8 +200,8 @@ check-flat-timing: check-netlists
 .PHONY: check-floorplan check-floorplan-damaged
 
 check-floorplan:
-	python3 tests/check_floorplan.py $(BUILD)/fpa_tile/final.def --stage final
-	python3 tests/check_floorplan.py $(BUILD)/$(CHECK_TOP)/final.def --stage final --lef $(BUILD)/fpa_tile/fpa_tile.lef
+	python3 tests/check_floorplan.py $(BUILD)/$(CHECK_TILE)/final.def --stage final
+	python3 tests/check_floorplan.py $(BUILD)/$(CHECK_TOP)/final.def --stage final --lef $(BUILD)/$(CHECK_TILE)/fpa_tile.lef
 
 # Each copy moves one object one grid step across the notch's edge. The
 # check must pass the source and fail each copy with exactly its one fault.
@@ -197,7 +209,7 @@ check-floorplan-damaged:
 	python3 tests/damage_notch.py $(BUILD)/$(CHECK_TOP)/final.def $(CHECK_DIR)/damaged
 	@status=0; dir=$(CHECK_DIR)/damaged; \
 	python3 tests/check_floorplan.py $(BUILD)/$(CHECK_TOP)/final.def --stage final \
-	  --lef $(BUILD)/fpa_tile/fpa_tile.lef > $$dir/undamaged.log 2>&1; \
+	  --lef $(BUILD)/$(CHECK_TILE)/fpa_tile.lef > $$dir/undamaged.log 2>&1; \
 	if [ $$? -eq 0 ]; then echo "undamaged: $$(tail -1 $$dir/undamaged.log)"; \
 	else tail -5 $$dir/undamaged.log; echo "undamaged: FAIL, so the damaged copies prove nothing"; status=1; fi; \
 	for case in "res_pin:pin res_data[0] has a shape on M7 in the notch" \
@@ -205,7 +217,7 @@ check-floorplan-damaged:
 	            "res_wire:net res_data[0] has a wire on M7 in the notch"; do \
 	  copy=$${case%%:*}; fault="FAIL $${case#*:}"; \
 	  python3 tests/check_floorplan.py $$dir/$$copy.def --stage final \
-	    --lef $(BUILD)/fpa_tile/fpa_tile.lef > $$dir/$$copy.log 2>&1; result=$$?; \
+	    --lef $(BUILD)/$(CHECK_TILE)/fpa_tile.lef > $$dir/$$copy.log 2>&1; result=$$?; \
 	  if [ $$result -eq 1 ] && [ $$(grep -c '^FAIL' $$dir/$$copy.log) -eq 1 ] && grep -qF "$$fault" $$dir/$$copy.log; then \
 	    echo "$$copy: caught, $$(grep -F "$$fault" $$dir/$$copy.log)"; \
 	  else \
