@@ -22,6 +22,10 @@ TILE_LEVEL    := fpa_tile$(GRADE_SUFFIX)
 TOP_LEVEL     := ithaca_fpa$(GRADE_SUFFIX)
 export CLK_PERIOD_PS
 
+# A grade keeps release 1.1's tile outline, which synthesis at another
+# period would otherwise move
+TILE_OUTLINE  := $(if $(GRADE),85.56 112.344)
+
 # A grade's top gets its pins onto the notch's edges by the release's pin
 # stage, into a folder of its own
 ECO_LEVEL     := $(if $(GRADE),$(TOP_LEVEL)_pins,ithaca_fpa_eco1)
@@ -108,28 +112,55 @@ all: rtl-lint sim synth-tile synth-top eq-tile eq-top layout
 layout: synth-tile synth-top
 	$(MAKE) --no-print-directory $(LAYOUT_TARGETS)
 
-# Every level from the RTL to GDS, then the sign-off of each level and the
-# project's own checks. The bump feed points follow the top's straps, which
-# the pin ECO keeps. The tile's sign-off runs first, since the top's levels
-# check reads its verdict on the same GDS, and the ECO level's follows the
-# top's. By default each run records its figures in runs/signoff.csv;
-# SIGNOFF_FLAGS=--release applies the release bars instead, which compare
-# the figures with that record.
+# Every level of every grade from the RTL to GDS, then the sign-off of each
+# level and the project's own checks. Release 1.1 and each speed grade run
+# side by side, each on its own CPUs, since they share no file. The bump
+# feed points follow the top's straps, which the pin stage keeps. A tile's
+# sign-off runs before its top's, since the top's levels check reads its
+# verdict on the same GDS, and the ECO level's follows the top's. By default
+# each run records its figures in runs/signoff.csv; SIGNOFF_FLAGS=--release
+# applies the release bars instead, which compare the figures with that
+# record. A grade's top also gets a second DRC draw.
 SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_FLAGS   ?= --record
-SIGNOFF_THREADS ?= 14
+SIGNOFF_THREADS ?= 7
+SIGNOFF_SEED    ?= 2
+SIGNOFF_GRADES  := release $(GRADES)
+SIGNOFF_CPUS_release ?= 0-7
+SIGNOFF_CPUS_1125mhz ?= 7-14
 
-signoff: layout
-	for level in ithaca_fpa ithaca_fpa_eco1; do \
-	  python3 flow/bumps.py $(BUILD)/$$level/final.def --out $(BUILD)/$$level/power.toml && \
-	  cmp -s $(BUILD)/$$level/power.toml signoff/ithaca_fpa.power.toml || \
-	  { echo "signoff/ithaca_fpa.power.toml differs from the straps of $$level"; exit 1; }; \
-	done
+signoff_levels_        = fpa_tile ithaca_fpa ithaca_fpa_eco1
+signoff_levels_1125mhz = fpa_tile_1125mhz ithaca_fpa_1125mhz
+signoff_cpus           = $(SIGNOFF_CPUS_$(or $(GRADE),release))
+
+.PHONY: signoff signoff-grade $(addprefix signoff-grade-,$(SIGNOFF_GRADES))
+
+signoff:
 	@failed=0; \
-	signoff run signoff/fpa_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fpa_tile || failed=1; \
-	signoff run signoff/ithaca_fpa.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ithaca_fpa || failed=1; \
-	signoff run signoff/ithaca_fpa_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ithaca_fpa_eco1 || failed=1; \
-	$(MAKE) --no-print-directory -k checks || failed=1; \
+	$(MAKE) --no-print-directory -j2 -k $(addprefix signoff-grade-,$(SIGNOFF_GRADES)) || failed=1; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory -k checks GRADE=$${grade#release} || failed=1; \
+	done; \
+	exit $$failed
+
+# Each grade's own steps run one after the other
+$(addprefix signoff-grade-,$(SIGNOFF_GRADES)): signoff-grade-%:
+	$(MAKE) --no-print-directory -j1 signoff-grade GRADE=$(patsubst release,,$*) LAYOUT_CPUS=$(SIGNOFF_CPUS_$*)
+
+signoff-grade: layout
+	python3 flow/bumps.py $(BUILD)/$(ECO_LEVEL)/final.def --out $(BUILD)/$(ECO_LEVEL)/power.toml
+	cmp -s $(BUILD)/$(ECO_LEVEL)/power.toml signoff/ithaca_fpa.power.toml || \
+	  { echo "signoff/ithaca_fpa.power.toml differs from the straps of $(ECO_LEVEL)"; exit 1; }
+	$(if $(GRADE),,python3 flow/bumps.py $(BUILD)/ithaca_fpa/final.def --out $(BUILD)/ithaca_fpa/power.toml && \
+	  cmp -s $(BUILD)/ithaca_fpa/power.toml signoff/ithaca_fpa.power.toml || \
+	  { echo "signoff/ithaca_fpa.power.toml differs from the straps of ithaca_fpa"; exit 1; })
+	@failed=0; \
+	for level in $(signoff_levels_$(GRADE)); do \
+	  taskset -c $(signoff_cpus) signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	done; \
+	$(if $(GRADE),taskset -c $(signoff_cpus) signoff run signoff/$(TOP_LEVEL).toml --only drc --seed $(SIGNOFF_SEED) \
+	  -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL).seed$(SIGNOFF_SEED) || failed=1;) \
 	exit $$failed
 
 help:
@@ -147,9 +178,9 @@ help:
 	  place-tile     "placement of fpa_tile" \
 	  floorplan-top  "floorplan of ithaca_fpa" \
 	  place-top      "placement of ithaca_fpa" \
-	  layout         "both levels from synthesis to GDS, tile first, then the top's pin ECO" \
+	  layout         "both levels from synthesis to GDS, tile first, then the top's pin stage (GRADE=1125mhz for the grade)" \
 	  eco-pins-top   "the top's metal-only pin ECO on its final database, into $(BUILD)/ithaca_fpa_eco1" \
-	  signoff        "layout, the sign-off of both levels and of the ECO, and the project checks" \
+	  signoff        "layout of every grade, the sign-off of every level and the project checks" \
 	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing, floorplan and notch" \
 	  handoff        "hand-off views of both levels into $(BUILD)/handoff, their read-back checks, and those on damaged views" \
 	  handoff-check  "read-back checks of the hand-off views" \
