@@ -12,6 +12,7 @@ LAYOUT_BUILD    ?= $(abspath $(BUILD))
 LAYOUT_THREADS  ?= 8
 LAYOUT_CPUS     ?=
 TILES           ?= 12
+TILE_OUTLINE    ?=
 TILE_LEVEL      ?= fpa_tile
 TOP_LEVEL       ?= ithaca_fpa
 TILE_NETLIST    ?= $(LAYOUT_BUILD)/$(TILE_LEVEL)/synth.v
@@ -92,7 +93,7 @@ layout_eco      = for pass in slow fast check; do \
 
 floorplan-tile:
 	python3 flow/floorplan.py fpa_tile --tiles $(TILES) --netlist $(TILE_NETLIST) \
-	  --lef $(PLATFORM_LEFS) --out $(LAYOUT_BUILD)/$(TILE_LEVEL)/floorplan
+	  --lef $(PLATFORM_LEFS) $(if $(TILE_OUTLINE),--tile-size $(TILE_OUTLINE)) --out $(LAYOUT_BUILD)/$(TILE_LEVEL)/floorplan
 	$(call layout_import,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC))
 	$(call layout_flow,$(TILE_LEVEL),$(TILE_NETLIST),$(TILE_SDC)) floorplan
 	$(call layout_save,$(TILE_LEVEL),2_floorplan)
