@@ -25,7 +25,7 @@ def is_port(name):
 
 
 def top_class(mode, start, end):
-    if mode == "shift":
+    if mode == "shift" or start.startswith("scan_") or end.startswith("scan_"):
         return "scan"
     if SRAM_PIN.match(start) or SRAM_PIN.match(end):
         return "SRAM paths"
