@@ -12,37 +12,72 @@ CI_TILE_CONFIG  ?= signoff/fpa_tile.toml
 CI_TOP_CONFIG   ?= signoff/ithaca_fpa.toml
 CI_ECO_CONFIG   ?= signoff/ithaca_fpa_eco1.toml
 
-CI_STEPS := ci-function ci-layout ci-placed ci-equivalence ci-early ci-floorplan
+CI_GRADE             := 1125mhz
+CI_GRADE_TILE_CONFIG ?= signoff/fpa_tile_$(CI_GRADE).toml
+CI_GRADE_TOP_CONFIG  ?= signoff/ithaca_fpa_$(CI_GRADE).toml
+
+# ----------------------------------------------------------------------------
+# Streams
+# ----------------------------------------------------------------------------
+
+# The top's function run is the longest step, so it runs beside a stream
+# of all the other steps, one after another.
+CI_STEPS := ci-function-top ci-function-tile ci-layout ci-placed ci-equivalence ci-early ci-floorplan
+
+# The top's mutant check waits on a chain of runs and proofs, so it gains
+# little from more threads (1,119 s at 7, 1,051 s at 11). The tile's
+# stream takes the other 4 of the machine's 15 cores.
+CI_THREADS_TOP  ?= 11
+CI_THREADS_TILE ?= 4
+
+CI_PASS = BUILD=$(BUILD) LAYOUT_BUILD=$(CI_LAYOUT_BUILD) \
+          THREADS=$(CI_THREADS_TILE) LAYOUT_THREADS=$(CI_THREADS_TILE) \
+          CI_TILE_CONFIG=$(CI_TILE_CONFIG) CI_TOP_CONFIG=$(CI_TOP_CONFIG) CI_ECO_CONFIG=$(CI_ECO_CONFIG) \
+          CI_GRADE_TILE_CONFIG=$(CI_GRADE_TILE_CONFIG) CI_GRADE_TOP_CONFIG=$(CI_GRADE_TOP_CONFIG)
 
 .PHONY: ci $(CI_STEPS)
 
-# Each step is a make of its own, so that the layout rules see this build
-# folder, and CI stops at the first step that fails.
+# Both streams end in one make, so a failed step starts nothing more and
+# the step running in the other stream is waited for and recorded.
 ci:
 	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/times.txt
-	@start=$$(date +%s); passed=0; \
-	for step in $(CI_STEPS); do \
-	  begin=$$(date +%s); \
-	  echo "==== $$step"; \
-	  $(MAKE) --no-print-directory $$step BUILD=$(BUILD) LAYOUT_BUILD=$(CI_LAYOUT_BUILD) \
-	    CI_TILE_CONFIG=$(CI_TILE_CONFIG) CI_TOP_CONFIG=$(CI_TOP_CONFIG) CI_ECO_CONFIG=$(CI_ECO_CONFIG) || \
-	    { echo "$$step failed after $$(( $$(date +%s) - begin )) s"; echo "ci: $$passed passed, 1 failed"; exit 1; }; \
-	  printf '%-16s %6d s\n' $$step $$(( $$(date +%s) - begin )) >> $(CI_DIR)/times.txt; \
-	  passed=$$((passed + 1)); \
-	done; \
+	@rm -f $(CI_DIR)/*.time $(CI_DIR)/*.failed
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -j2 $(CI_DIR)/ci-function-top.time $(CI_DIR)/ci-floorplan.time || status=1; \
+	for step in $(CI_STEPS); do cat $(CI_DIR)/$$step.time 2>/dev/null; done > $(CI_DIR)/times.txt; \
 	printf '%-16s %6d s\n' total $$(( $$(date +%s) - start )) >> $(CI_DIR)/times.txt; \
 	cat $(CI_DIR)/times.txt; \
-	echo "ci: $$passed passed, 0 failed"
+	passed=$$(ls $(CI_DIR) | grep -c '\.time$$'); \
+	failed=$$(ls $(CI_DIR) | grep -c '\.failed$$'); \
+	echo "ci: $$passed passed, $$failed failed"; \
+	exit $$status
+
+# Each step is a make of its own, which sees this build folder and the
+# stream's threads. A step's record is made only when it passes. The step
+# runs with -j1, outside the streams' job slots, because ci-layout's
+# prerequisites and the flow's own makes rely on a serial make.
+$(CI_DIR)/%.time: FORCE
+	@begin=$$(date +%s); \
+	echo "==== $*"; \
+	$(MAKE) --no-print-directory -j1 $* $(CI_PASS) || \
+	  { echo "$* failed after $$(( $$(date +%s) - begin )) s"; touch $(CI_DIR)/$*.failed; exit 1; }; \
+	printf '%-16s %6d s\n' $* $$(( $$(date +%s) - begin )) > $@
+
+# Order of the tile's stream
+$(CI_DIR)/ci-layout.time:      $(CI_DIR)/ci-function-tile.time
+$(CI_DIR)/ci-placed.time:      $(CI_DIR)/ci-layout.time
+$(CI_DIR)/ci-equivalence.time: $(CI_DIR)/ci-placed.time
+$(CI_DIR)/ci-early.time:       $(CI_DIR)/ci-equivalence.time
+$(CI_DIR)/ci-floorplan.time:   $(CI_DIR)/ci-early.time
 
 # ----------------------------------------------------------------------------
 # Sign-off verdicts
 # ----------------------------------------------------------------------------
 
-# $(call ci_signoff,CONFIG,OUT,OPTIONS[,THREADS]) passes only on a last
+# $(call ci_signoff,CONFIG,OUT,OPTIONS,THREADS) passes only on a last
 # line of SIGNOFF PARTIAL, the best verdict of a partial run.
 ci_signoff = mkdir -p $(CI_SIGNOFF); \
-  signoff run $(1) $(3) -j $(or $(4),$(CI_THREADS)) --out $(2) > $(2).log 2>&1; status=$$?; \
+  signoff run $(1) $(3) -j $(4) --out $(2) > $(2).log 2>&1; status=$$?; \
   tail -25 $(2).log; \
   verdict=$$(tail -1 $(2).log); \
   case "$$status $$verdict" in \
@@ -52,33 +87,34 @@ ci_signoff = mkdir -p $(CI_SIGNOFF); \
 
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-# The two levels' mutant runs take most of the CI time, so they run side
-# by side. The top's takes about five times the tile's at equal threads,
-# so it gets most of the machine.
-CI_THREADS      ?= 7
-CI_THREADS_TILE ?= 4
-CI_THREADS_TOP  ?= 11
-
-.PHONY: ci-function-tile ci-function-top
-
-ci-function:
-	@$(MAKE) --no-print-directory -j2 ci-function-tile ci-function-top
-
 ci-function-tile:
 	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile,--only $(CI_FUNCTION),$(CI_THREADS_TILE))
 
 ci-function-top:
 	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa,--only $(CI_FUNCTION),$(CI_THREADS_TOP))
 
-# The pin ECO's level has the top's netlist and constraints, and its own
-# configuration, so it gets an early run of its own. The three run side by
-# side, five threads each.
-CI_THREADS_EARLY ?= 5
+# ----------------------------------------------------------------------------
+# Early runs
+# ----------------------------------------------------------------------------
 
-.PHONY: ci-early-tile ci-early-top ci-early-eco
+# The pin ECO's level has the top's netlist and constraints, and its own
+# configuration, so it gets an early run of its own. The speed grade's
+# levels are synthesized at its period into this build folder, and are
+# judged on their netlists, since CI places only the release's tile.
+CI_GRADE_TILE_NETLIST := $(BUILD)/fpa_tile_$(CI_GRADE)/synth.v
+CI_GRADE_TOP_NETLIST  := $(BUILD)/ithaca_fpa_$(CI_GRADE)/synth.v
+
+# The five runs go side by side at one thread each, which about fills the
+# stream's four threads, since each run is idle for part of its time.
+CI_EARLY_RUNS    := ci-early-tile ci-early-top ci-early-eco ci-early-grade-tile ci-early-grade-top
+CI_EARLY_JOBS    ?= 5
+CI_THREADS_EARLY ?= 1
+
+.PHONY: $(CI_EARLY_RUNS)
 
 ci-early: synth-top
-	@$(MAKE) --no-print-directory -j3 ci-early-tile ci-early-top ci-early-eco
+	@$(MAKE) --no-print-directory synth-tile synth-top GRADE=$(CI_GRADE)
+	@$(MAKE) --no-print-directory -j$(CI_EARLY_JOBS) $(CI_EARLY_RUNS)
 
 ci-early-tile:
 	@$(call ci_signoff,$(CI_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile.early,--early $(CI_TILE_DEF),$(CI_THREADS_EARLY))
@@ -88,6 +124,12 @@ ci-early-top:
 
 ci-early-eco:
 	@$(call ci_signoff,$(CI_ECO_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_eco1.early,--early $(TOP_DIR)/synth.v,$(CI_THREADS_EARLY))
+
+ci-early-grade-tile:
+	@$(call ci_signoff,$(CI_GRADE_TILE_CONFIG),$(CI_SIGNOFF)/fpa_tile_$(CI_GRADE).early,--early $(CI_GRADE_TILE_NETLIST),$(CI_THREADS_EARLY))
+
+ci-early-grade-top:
+	@$(call ci_signoff,$(CI_GRADE_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_$(CI_GRADE).early,--early $(CI_GRADE_TOP_NETLIST),$(CI_THREADS_EARLY))
 
 # ----------------------------------------------------------------------------
 # Tile through global placement
