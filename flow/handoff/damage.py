@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+from decimal import Decimal
 
 
 def spef_scale(source, target, factor):
@@ -53,6 +54,45 @@ def lef_shift(source, target, offset):
     if moved == 0:
         raise SystemExit(f"{source}: no signal pin shape found")
     print(f"{target}: {moved} shapes of one pin moved by {offset} um in x and -{offset} um in y")
+
+
+def manufacturing_grid(technology, source):
+    """The technology LEF's MANUFACTURINGGRID, or else one database unit of
+    the LEF itself, in um."""
+    if technology:
+        with open(technology) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MANUFACTURINGGRID"]:
+                    return Decimal(words[1])
+    with open(source) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:2] == ["DATABASE", "MICRONS"]:
+                return 1 / Decimal(words[2])
+    raise SystemExit(f"{source}: no MANUFACTURINGGRID in {technology or 'a technology LEF'} and no DATABASE MICRONS")
+
+
+def lef_step(source, target, pin_name, grid):
+    """Every shape of one pin moved by one grid step in x."""
+    moved = 0
+    pin = None
+    with open(source) as lef, open(target, "w") as out:
+        for line in lef:
+            words = line.split()
+            if words[:2] == ["PIN", pin_name]:
+                pin = pin_name
+            elif words[:2] == ["END", pin_name]:
+                pin = None
+            elif words[:1] == ["RECT"] and pin is not None:
+                left, bottom, right, top = (Decimal(word) for word in words[1:5])
+                indent = line[:len(line) - len(line.lstrip())]
+                line = f"{indent}RECT  {left + grid:f} {bottom:f} {right + grid:f} {top:f} ;\n"
+                moved += 1
+            out.write(line)
+    if moved == 0:
+        raise SystemExit(f"{source}: pin {pin_name} has no shape")
+    print(f"{target}: {moved} shapes of {pin_name} moved by one grid step of {grid} um in x")
 
 
 def read_die(path):
@@ -178,7 +218,7 @@ def def_move(source, target, master, offset):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["spef-scale", "lef-shift", "lef-shut-in", "def-move"])
+    parser.add_argument("kind", choices=["spef-scale", "lef-shift", "lef-shut-in", "lef-step", "def-move"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--factor", type=float, default=3.0)
@@ -186,6 +226,7 @@ def main():
     parser.add_argument("--master", default="")
     parser.add_argument("--pin", default="")
     parser.add_argument("--def", dest="design", default="", help="DEF that gives the die outline")
+    parser.add_argument("--tech", default="", help="technology LEF that gives the manufacturing grid")
     args = parser.parse_args()
     if args.kind == "spef-scale":
         spef_scale(args.source, args.target, args.factor)
@@ -195,6 +236,10 @@ def main():
         if not args.pin or not args.design:
             parser.error("lef-shut-in needs --pin and --def")
         lef_shut_in(args.source, args.target, args.design, args.pin, args.offset)
+    elif args.kind == "lef-step":
+        if not args.pin:
+            parser.error("lef-step needs --pin")
+        lef_step(args.source, args.target, args.pin, manufacturing_grid(args.tech, args.source))
     else:
         def_move(args.source, args.target, args.master, args.offset)
     return 0

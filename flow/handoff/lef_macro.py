@@ -3,10 +3,14 @@
 # ============================================================================
 
 
-def read_macro(path, macro=None):
-    """(size, pins, obstructions) of the macro, or of the first one. Pins map
-    a name to its use and (layer, [left, bottom, right, top]) shapes in um;
-    obstructions map a layer to its rectangles."""
+def read_abstract(path, macro=None):
+    """Database units, origin, size, pins and obstructions of the macro, or
+    of the first one. Pins map a name to its direction, use and
+    (layer, [left, bottom, right, top]) shapes in um, and list the POLYGON,
+    PATH and VIA statements that are not read. Obstructions map a layer to
+    its rectangles."""
+    units = None
+    origin = None
     size = None
     pins = {}
     obstructions = {}
@@ -21,18 +25,26 @@ def read_macro(path, macro=None):
                 continue
             if words[0] == "MACRO":
                 inside = macro is None and size is None or words[1] == macro
+            elif words[:2] == ["DATABASE", "MICRONS"]:
+                units = int(words[2])
             elif not inside:
                 continue
             elif words[0] == "SIZE":
                 size = (float(words[1]), float(words[3]))
+            elif words[0] == "ORIGIN":
+                origin = (float(words[1]), float(words[2]))
             elif words[0] == "PIN":
-                pin = {"name": words[1], "use": "SIGNAL", "rects": []}
+                pin = {"name": words[1], "direction": None, "use": "SIGNAL", "rects": [], "unread": []}
                 pins[words[1]] = pin
             elif words[0] == "OBS":
                 pin = None
                 in_obstruction = True
+            elif words[0] == "DIRECTION" and pin is not None:
+                pin["direction"] = words[1]
             elif words[0] == "USE" and pin is not None:
                 pin["use"] = words[1]
+            elif words[0] in ("POLYGON", "PATH", "VIA") and pin is not None:
+                pin["unread"].append(words[0])
             elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT" and (pin is not None or in_obstruction):
@@ -49,4 +61,14 @@ def read_macro(path, macro=None):
                 inside = False
     if size is None:
         raise SystemExit(f"{path}: no MACRO {macro or ''}".rstrip())
-    return size, pins, obstructions
+
+    # LEF puts the origin of a macro without ORIGIN at 0 0
+    return {"units": units, "origin": origin or (0.0, 0.0), "size": size,
+            "pins": pins, "obstructions": obstructions}
+
+
+def read_macro(path, macro=None):
+    """(size, pins, obstructions) of the macro, or of the first one, as
+    read_abstract gives them."""
+    abstract = read_abstract(path, macro)
+    return abstract["size"], abstract["pins"], abstract["obstructions"]
