@@ -9,10 +9,18 @@
 LAYOUT_TOOL          ?= /usr/local/bin/laypnr
 BUILD                ?= build
 LAYOUT_BUILD         ?= $(abspath $(BUILD))
-HANDOFF_OUT          ?= $(LAYOUT_BUILD)/handoff
-HANDOFF_TILE         ?= $(LAYOUT_BUILD)/fpa_tile
-HANDOFF_TOP_LEVEL    ?= ithaca_fpa_eco1
-HANDOFF_TOP          ?= $(LAYOUT_BUILD)/$(HANDOFF_TOP_LEVEL)
+
+# A speed grade hands off levels of its own under the design's file names.
+# Its top is signed off as the grade's level, from the folder of its pin
+# stage.
+GRADE                ?=
+HANDOFF_GRADE         = $(if $(GRADE),_$(GRADE))
+HANDOFF_OUT          ?= $(LAYOUT_BUILD)/handoff$(HANDOFF_GRADE)
+HANDOFF_TILE_LEVEL   ?= fpa_tile$(HANDOFF_GRADE)
+HANDOFF_TILE         ?= $(LAYOUT_BUILD)/$(HANDOFF_TILE_LEVEL)
+HANDOFF_TOP_LEVEL    ?= $(if $(GRADE),ithaca_fpa$(HANDOFF_GRADE),ithaca_fpa_eco1)
+HANDOFF_TOP          ?= $(LAYOUT_BUILD)/$(HANDOFF_TOP_LEVEL)$(if $(GRADE),_pins)
+
 HANDOFF_SIGNOFF      ?= $(LAYOUT_BUILD)/signoff
 HANDOFF_CPUS         ?= $(LAYOUT_CPUS)
 HANDOFF_TOLERANCE_PS ?= 3
@@ -22,7 +30,7 @@ HANDOFF_TILES        ?= 12
 handoff_run          = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS))
 handoff_python       = $(handoff_run) $(or $(PYTHON_EXE),python3)
 handoff_level_dir    = $(if $(filter fpa_tile,$(1)),$(HANDOFF_TILE),$(HANDOFF_TOP))
-handoff_level        = $(if $(filter fpa_tile,$(1)),fpa_tile,$(HANDOFF_TOP_LEVEL))
+handoff_level        = $(if $(filter fpa_tile,$(1)),$(HANDOFF_TILE_LEVEL),$(HANDOFF_TOP_LEVEL))
 handoff_work         = $(HANDOFF_OUT)/work/$(1)
 handoff_views        = $(HANDOFF_OUT)/$(1)
 
@@ -33,6 +41,15 @@ HANDOFF_CORNERS      ?= $(sort $(basename $(notdir $(wildcard $(HANDOFF_EXTRACTI
 handoff_view_SS      = slow
 handoff_view_TT      = typical
 handoff_view_FF      = fast
+
+# The SDC falls back to release 1.1's period without CLK_PERIOD_PS, so a
+# grade stops here when it is not given
+ifneq ($(GRADE),)
+ifeq ($(CLK_PERIOD_PS),)
+$(error GRADE=$(GRADE) needs CLK_PERIOD_PS)
+endif
+export CLK_PERIOD_PS
+endif
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -118,6 +135,11 @@ handoff_sdc          = $(call handoff_parallel,$(HANDOFF_MODES), \
                        $(handoff_run) sta -no_splash -exit $(CURDIR)/flow/handoff/resolve_sdc.tcl \
                          > $(call handoff_work,$(1))/sdc_$$item.log 2>&1)
 
+# Grade's period on clk in the functional SDC
+handoff_period       = $(if $(GRADE),grep -Eq '^create_clock -name clk -period $(CLK_PERIOD_PS)(\.0+)? ' \
+                         $(call handoff_views,$(1))/sdc/$(1)_func.sdc || \
+                         { echo "$(1)_func.sdc: clk is not at the grade's $(CLK_PERIOD_PS) ps"; exit 1; })
+
 # Liberty views of the top, one session for each corner, from the functional
 # SDC without driving cells, which the model would count into every arc
 handoff_models       = grep -v set_driving_cell $(call handoff_views,$(1))/sdc/$(1)_func.sdc \
@@ -138,20 +160,21 @@ handoff_manifest     = $(handoff_python) $(CURDIR)/flow/handoff/manifest.py --le
                          --source $(addprefix $(call handoff_level_dir,$(1))/,final.gds final.def 6_final.odb) \
                          --note "The SPEF files are one extraction, since the kit has one set of RC rules for the corners $(HANDOFF_CORNERS)." \
                          --note "The SDC files are standalone. Their port delays count from the -reference_pin register of each clock." \
-                         $(foreach note,$(HANDOFF_NOTES_$(1)),--note "$(HANDOFF_NOTE_$(note))")
+                         $(foreach note,$(HANDOFF_NOTES_$(1)) $(if $(GRADE),grade),--note "$(HANDOFF_NOTE_$(note))")
 
 # Sub-makes read the same files as this one, also when it runs on its own
 handoff_make         := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 HANDOFF_NOTES_ithaca_fpa = merge srams
 HANDOFF_NOTE_merge     = The GDS holds the tile's own GDS, merged by the flow.
+HANDOFF_NOTE_grade     = The views are of speed grade $(GRADE), with clk at $(CLK_PERIOD_PS) ps in the functional mode.
 HANDOFF_NOTE_srams     = The SRAMs (fakeram7_256x256 and fakeram_256x64) are the kit's abstract views with no layout, so their cells in the GDS are empty. The Liberty views rest on their typical timing at every corner and are estimates for paths through them.
 
 HANDOFF_PDN_fpa_tile   = pdn_tile.tcl
 HANDOFF_PDN_ithaca_fpa = pdn_top.tcl pdn_post.tcl pdn_banks.tcl pdn_stacks.tcl
 
 .PHONY: handoff handoff-views handoff-tile handoff-top handoff-check handoff-check-tile handoff-check-top \
-        handoff-check-damaged
+        handoff-check-release handoff-check-damaged
 
 # ----------------------------------------------------------------------------
 # Views
@@ -176,6 +199,7 @@ handoff-tile:
 	$(call handoff_spef,fpa_tile,$(HANDOFF_LEFS))
 	$(handoff_seq_copies)
 	$(call handoff_sdc,fpa_tile)
+	$(call handoff_period,fpa_tile)
 	$(call handoff_manifest,fpa_tile)
 
 handoff-top:
@@ -187,6 +211,7 @@ handoff-top:
 	$(call handoff_spef,ithaca_fpa,$(HANDOFF_TOP_LEFS))
 	$(handoff_seq_copies)
 	$(call handoff_sdc,ithaca_fpa)
+	$(call handoff_period,ithaca_fpa)
 	$(call handoff_models,ithaca_fpa)
 	$(call handoff_manifest,ithaca_fpa)
 
@@ -217,10 +242,11 @@ handoff_pins         = $(handoff_python) $(CURDIR)/flow/handoff/check_pins.py --
 handoff_layout       = $(handoff_python) $(CURDIR)/flow/handoff/check_layout.py --gds $(call handoff_views,$(1))/gds/$(1).gds \
                          --def $(call handoff_views,$(1))/def/$(1).def --cell $(1) --lefs $(2)
 
+# A speed grade also compares its top's pins with release 1.1
 handoff-check:
 	@failed=0; \
 	$(handoff_make) handoff-check-tile || failed=1; \
-	$(handoff_make) handoff-check-top || failed=1; \
+	$(handoff_make) handoff-check-top || failed=1;$(if $(GRADE), $(handoff_make) handoff-check-release || failed=1;) \
 	exit $$failed
 
 handoff-check-tile:
@@ -241,6 +267,28 @@ handoff-check-top:
 	exit $$failed
 
 # ----------------------------------------------------------------------------
+# Pins against release 1.1
+# ----------------------------------------------------------------------------
+
+# A speed grade's top must keep the pins and outline of release 1.1's top,
+# since the chip integrator swaps grades by folder
+HANDOFF_RELEASE      ?= $(LAYOUT_BUILD)/handoff
+HANDOFF_RELEASE_LEF   = $(HANDOFF_RELEASE)/ithaca_fpa/lef/ithaca_fpa.lef
+handoff_release_lef   = [ -f $(HANDOFF_RELEASE_LEF) ] || \
+                        { echo "no top LEF of release 1.1 at $(HANDOFF_RELEASE_LEF) (make handoff without GRADE builds it)"; exit 1; }
+handoff_compatible    = $(handoff_python) $(CURDIR)/flow/handoff/compare_pins.py --lef $(1) \
+                          --reference $(HANDOFF_RELEASE_LEF) --cell ithaca_fpa
+
+handoff-check-release:
+	@[ -n "$(GRADE)" ] || { echo "$@ compares a speed grade's top with release 1.1 and needs GRADE"; exit 1; }
+	@$(handoff_release_lef)
+	@mkdir -p $(HANDOFF_OUT)/check/ithaca_fpa; failed=0; \
+	( $(call handoff_compatible,$(call handoff_views,ithaca_fpa)/lef/ithaca_fpa.lef) ) \
+	  > $(HANDOFF_OUT)/check/ithaca_fpa/release_pins.txt 2>&1 || failed=1; \
+	cat $(HANDOFF_OUT)/check/ithaca_fpa/release_pins.txt; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
 # Read-back checks on damaged views
 # ----------------------------------------------------------------------------
 
@@ -248,12 +296,17 @@ handoff-check-top:
 # tile's slow-corner SPEF with every capacitance tripled, the tile's LEF
 # with one signal pin moved 1 um off its place, the top's LEF with one
 # stream pin pulled back 0.1 um from the outline under obstruction, and
-# the top's DEF with one tile moved 1 um. A crash or a missing verdict
+# the top's DEF with one tile moved 1 um. A speed grade adds its top's LEF
+# with one stream pin moved by one manufacturing grid step in x, which the
+# comparison with release 1.1 must name. A crash or a missing verdict
 # fails this target too.
 HANDOFF_DAMAGED      = $(HANDOFF_OUT)/damaged
 # The stream pins of release 1.0 stand inside the outline, so its case
 # pulls back the clock pin instead
 HANDOFF_SHUT_PIN     ?= $(if $(filter ithaca_fpa,$(HANDOFF_TOP_LEVEL)),clk,res_data[0])
+
+HANDOFF_STEP_PIN     ?= res_data[0]
+HANDOFF_TECH_LEF      = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
 
 # $(call handoff_expect_fail,NAME,VERDICT,COMMAND[,FAULT]) also needs the
 # text FAULT in the output when it is given
@@ -264,6 +317,15 @@ handoff_expect_fail  = ( $(3) ) > $(HANDOFF_DAMAGED)/$(1).txt 2>&1; status=$$?; 
                        else \
                          echo "damaged $(1): the check did not fail (exit $$status)"; tail -5 $(HANDOFF_DAMAGED)/$(1).txt; failed=1; \
                        fi
+
+# The fault text is a grep pattern, so the pin's brackets are escaped
+handoff_step_fault    = $(subst [,\[,$(subst ],\],$(HANDOFF_STEP_PIN)))
+handoff_damaged_grade = $(handoff_release_lef); \
+                        $(handoff_python) $(CURDIR)/flow/handoff/damage.py lef-step --pin '$(HANDOFF_STEP_PIN)' \
+                          --tech $(HANDOFF_TECH_LEF) $(call handoff_views,ithaca_fpa)/lef/ithaca_fpa.lef \
+                          $(HANDOFF_DAMAGED)/ithaca_fpa_step.lef || exit 1; \
+                        $(call handoff_expect_fail,pins_release,pin compatibility, \
+                          $(call handoff_compatible,$(HANDOFF_DAMAGED)/ithaca_fpa_step.lef),FAULT $(handoff_step_fault):);
 
 handoff-check-damaged:
 	@mkdir -p $(HANDOFF_DAMAGED) && failed=0; \
@@ -282,7 +344,7 @@ handoff-check-damaged:
 	  $(handoff_run) sta -no_splash -exit $(CURDIR)/flow/handoff/read_timing.tcl \
 	  > $(HANDOFF_DAMAGED)/timing_func_SS.log 2>&1 || exit 1; \
 	$(call handoff_expect_fail,timing,timing read-back,$(handoff_python) $(CURDIR)/flow/handoff/compare_timing.py \
-	  --report $(HANDOFF_SIGNOFF)/fpa_tile/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	  --report $(HANDOFF_SIGNOFF)/$(call handoff_level,fpa_tile)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
 	  func:SS:$(HANDOFF_DAMAGED)/timing_func_SS.log); \
 	$(call handoff_expect_fail,pins,pins,$(handoff_python) $(CURDIR)/flow/handoff/check_pins.py \
 	  --lef $(HANDOFF_DAMAGED)/fpa_tile.lef --gds $(call handoff_views,fpa_tile)/gds/fpa_tile.gds --cell fpa_tile --supply-layer M5); \
@@ -291,5 +353,6 @@ handoff-check-damaged:
 	  --supply-layer M9,shut in by the); \
 	$(call handoff_expect_fail,layout,layout,$(handoff_python) $(CURDIR)/flow/handoff/check_layout.py \
 	  --gds $(call handoff_views,ithaca_fpa)/gds/ithaca_fpa.gds --def $(HANDOFF_DAMAGED)/ithaca_fpa.def \
-	  --cell ithaca_fpa --lefs $(HANDOFF_TOP_LEFS) --child fpa_tile --count $(HANDOFF_TILES)); \
+	  --cell ithaca_fpa --lefs $(HANDOFF_TOP_LEFS) --child fpa_tile --count $(HANDOFF_TILES));$(if $(GRADE), \
+	$(handoff_damaged_grade)) \
 	exit $$failed
