@@ -14,7 +14,14 @@ verdict for sign-off rows (run 05: 145,384 markers in three rules). The
 routed rows of runs 07 and 08 give the flow's own slack after the ECO
 stage. The ECO rows of run 09 are on run 08's rebuilt layout; its
 sign-off row is that of the whole run, whose frozen check failed on the
-layer list and passed once that was corrected (run 09, section 4).
+layer list and passed once that was corrected (run 09, section 4). Rows marked 888 are the 1.125 GHz
+grade's levels at 888 ps. The first two rows of run 11 time release
+1.1's layout at 888 ps with the project's own timing, the routed rows of
+run 11 give the flow's own slack, and its try 1 tile failed the sign-off's
+die-area goal. Run 12's sign-off of the grade's top was run again alone
+after the first was ended by the out-of-memory killer, and the sign-off
+of ``ithaca_fpa`` (release 1.0's top) in run 12 was ended the same way
+and not run again.
 
 The runs are listed in the following table.
 
@@ -47,4 +54,14 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 10   top, sign-off, clean        ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
 10   top ECO, sign-off, clean    ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
 10   top ECO, release bars       ff91d1b      +16.6     0          +5.4      n/a       pass   10,545
+11   tile 888, 1.1 layout        ff91d1b      -22.6     -1.194     +6.7      n/a       n/a    5,409
+11   top 888, 1.1 layout         ff91d1b      -36.3     -0.821     +5.4      n/a       n/a    10,545
+11   tile 888, sign-off, try 1   c037689      +33.2     0          +7.2      0         0      5,456
+11   top 888, routed, try 1      c037689      +37.2     0          +4.5      n/a       0      n/a
+11   tile 888, routed, try 2     240a4cf      +27.1     0          +4.5      0         0      5,475
+11   top 888, routed, try 2      240a4cf      +18.3     0          +5.5      6 edges   0      n/a
+12   tile, sign-off, clean       240a4cf      +30.5     0          +7.9      n/a       pass   5,409
+12   top ECO, sign-off, clean    240a4cf      +16.6     0          +5.4      n/a       pass   10,545
+12   tile 888, sign-off, clean   240a4cf      +33.7     0          +4.3      0         pass   5,433
+12   top 888, sign-off, clean    240a4cf      +24.6     0          +8.5      6 edges   pass   10,370
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

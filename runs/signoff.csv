@@ -13,6 +13,20 @@ fpa_tile,setup_slack_ns,0.030494
 fpa_tile,synth_cells,32922
 fpa_tile,timed_endpoints,26630
 fpa_tile,wire_length_um,151611
+fpa_tile_1125mhz,bench_pass_cycles,6366
+fpa_tile_1125mhz,bench_stall_pct,20
+fpa_tile_1125mhz,cell_area_um2,5433
+fpa_tile_1125mhz,core_area_um2,9232.29
+fpa_tile_1125mhz,die_area_um2,9612.15
+fpa_tile_1125mhz,excepted_endpoints,0
+fpa_tile_1125mhz,exceptions,2
+fpa_tile_1125mhz,hold_slack_ns,0.004311
+fpa_tile_1125mhz,period_ns,0.888
+fpa_tile_1125mhz,power_mw,20.3741
+fpa_tile_1125mhz,setup_slack_ns,0.033656
+fpa_tile_1125mhz,synth_cells,33238
+fpa_tile_1125mhz,timed_endpoints,26630
+fpa_tile_1125mhz,wire_length_um,153369
 ithaca_fpa,bench_pass_cycles,6366
 ithaca_fpa,bench_stall_pct,19
 ithaca_fpa,cell_area_um2,10545.3
@@ -28,6 +42,21 @@ ithaca_fpa,setup_slack_ns,0.016633
 ithaca_fpa,synth_cells,53270
 ithaca_fpa,timed_endpoints,66202
 ithaca_fpa,wire_length_um,1.37586e+06
+ithaca_fpa_1125mhz,bench_pass_cycles,6366
+ithaca_fpa_1125mhz,bench_stall_pct,20
+ithaca_fpa_1125mhz,cell_area_um2,10370.1
+ithaca_fpa_1125mhz,core_area_um2,289655
+ithaca_fpa_1125mhz,die_area_um2,294336
+ithaca_fpa_1125mhz,excepted_endpoints,336
+ithaca_fpa_1125mhz,exceptions,10
+ithaca_fpa_1125mhz,hold_slack_ns,0.008533
+ithaca_fpa_1125mhz,max_delays_ns,30.888
+ithaca_fpa_1125mhz,period_ns,0.888
+ithaca_fpa_1125mhz,power_mw,363.461
+ithaca_fpa_1125mhz,setup_slack_ns,0.024554
+ithaca_fpa_1125mhz,synth_cells,53818
+ithaca_fpa_1125mhz,timed_endpoints,66202
+ithaca_fpa_1125mhz,wire_length_um,1.37125e+06
 ithaca_fpa_eco1,bench_pass_cycles,6366
 ithaca_fpa_eco1,bench_stall_pct,19
 ithaca_fpa_eco1,cell_area_um2,10545.3
