@@ -394,9 +394,9 @@ Top setup and hold margins     +16.6 ps setup at the slow corner, +5.4 ps     (r
                                hold at the fast corner
 Global routing                 two edges at the top, where the hops from      (run 10)
                                relay A 0 leave the tile below the upper
-                               arm's relay B fences, and one at the tile, one
-                               track over the reserved capacity, with free
-                               real tracks, and detailed routing clean
+                               arm's relay B fences, and one at the tile,
+                               one track over the reserved capacity, with
+                               free real tracks, and detailed routing clean
 Surviving mutants              four of the top, and five of the tile with     (run 10)
                                its tile-level bench (eight by the top-level
                                bench alone, which a release counts), with
@@ -407,6 +407,55 @@ SRAM views                     typical only, no layout (section 10)
 ``scan_en`` change             not timed in either mode (section 9)
 Ring budgets                   the two 10 ns budgets take the whole ring
                                period between neighbors (section 8)
-CI duration                    1,742 s on 7 cores beside run 10, against its aim of
-                               20 minutes
+CI duration                    1,286 s on the landing of release 1.1,         (CI)
+                               against its aim of 20 minutes; release 1.2
+                               runs it in two streams
+Grade's tile hold              +4.3 ps at the fast corner (release 1.1:       (run 12)
+                               +7.9 ps)
+Grade's global routing         six edges over the adjusted capacity at the    (run 12)
+                               top, with free real tracks, and detailed
+                               routing clean
+Grade's release bars, top      no verdict yet (section 12)                    (run 12)
 =============================  =============================================  ==========
+
+12. Speed grade 1.125 GHz
+=========================
+
+Release 1.2 adds a second grade of the block, with ``clk`` at 888 ps
+(1.125 GHz) at the slow corner in place of 941 ps. Its levels are
+``fpa_tile_1125mhz`` and ``ithaca_fpa_1125mhz``, and its views are built
+by ``make handoff GRADE=1125mhz`` into ``build/handoff_1125mhz/``, under
+the same file and cell names as release 1.1's, so that a chip takes either
+grade by folder. The grade's top and its tiles come as a set: the tile of
+the grade is a different netlist and layout from release 1.1's, and its
+timing views hold only for the grade. Its routed top is shown in
+``doc/pictures/ithaca_fpa_1125mhz_routed.png``.
+
+The grade keeps the outline, the notch, the orientations, the pins, the
+supply grid and its feed points, the SRAMs, the scan chains, the resets
+and every port delay given in nanoseconds of sections 2 to 10. The read-back
+check of ``make handoff GRADE=1125mhz`` holds the grade's top LEF to
+release 1.1's, pin by pin (name, direction, use, layer, shape and place),
+with the same size and origin. The items that differ are given in the
+following table.
+
+==============================  ======================  ======================
+Item                            Release 1.1             1.125 GHz grade
+==============================  ======================  ======================
+``clk`` period                  941 ps                  888 ps
+Scan ports, functional mode     94.1 ps outside         88.8 ps outside
+``rst_n`` to its synchronizer   within 941 ps           within 888 ps
+Setup slack, slow corner        +16.6 ps (run 10)       +24.6 ps (run 12)
+Hold slack, fast corner         +5.4 ps (run 10)        +8.5 ps (run 12)
+``clk`` insertion, slow         499.8 to 573.3 ps       495.8 to 549.4 ps
+Skew, slow / fast               73.5 / 57.7 ps          53.7 / 42.2 ps
+Static IR drop, worst rail      1.68% VSS               1.79% VSS (run 12)
+Workload power                  345 mW                  363 mW (run 12)
+SLVT share, tile / top          11.1% / 11.4%           11.7% / 18.4%
+==============================  ======================  ======================
+
+Figures marked (run 12) come from the clean run of release 1.2. The
+chip's clock to the reduction node's registers must be balanced against
+the grade's own insertion delay, and its paths to the stream ports get
+the same 360 ps and 400 ps outside as in release 1.1, which leave the
+block 53 ps less inside (Ithaca-FPA specification, section 10.4).

@@ -1,15 +1,94 @@
 .. ===========================================================================
-.. release.rst   Ithaca-FPA releases 1.1 and 1.0
+.. release.rst   Ithaca-FPA releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==========================
 Ithaca-FPA releases
 ==========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Change
+----------
+
+Release 1.2 adds a second speed grade of the same design, with the compute
+clock at 1.125 GHz (888 ps) in place of 1.0625 GHz (941 ps). Its levels
+are ``fpa_tile_1125mhz`` and ``ithaca_fpa_1125mhz``. The RTL, the function
+and cycle behaviour, the tile count, the outlines, the floorplan
+structure and the top-level pins are release 1.1's, so a chip floorplan
+takes either grade. The limits are the release's but for the period, and
+the budgets derived from the period are given in the specification
+(Ithaca-FPA specification, section 10). Release 1.1's levels, settings and
+figures are unchanged, and ``make signoff`` builds both.
+
+The grade was closed by synthesis and layout at the new period with the
+release's flow settings, and by keeping the release's tile outline (run
+11). No Vt, fence, clock-tree or ECO change was needed. The top's stream
+pins reach the notch's edges by the same pin stage as release 1.1's, run
+on the grade's routed top.
+
+1.2 Build and sign-off
+----------------------
+
+The grade's layout is built from commit ``240a4cf``: one ``make signoff``
+from a clean checkout of it with an empty build folder (run 12) builds
+release 1.1's levels and the grade's side by side. It gave SIGNOFF PASS
+at ``fpa_tile``, ``ithaca_fpa_eco1`` and ``fpa_tile_1125mhz``, and, run
+again alone after the out-of-memory killer ended the first run, at
+``ithaca_fpa_1125mhz``, with a second DRC draw of the grade's top and
+every project check of both grades passing. ``signoff run --release``
+gives SIGNOFF PASS at ``fpa_tile_1125mhz``. At ``ithaca_fpa_1125mhz`` the
+release bars have no verdict yet: the first run stopped when the disk
+filled, and the second had not ended when the release commit was made.
+Release 1.1's layouts and record figures came out as in run 10. The
+release commit, tagged ``v1.2``, changes only documents, run records,
+CI and the hand-off scripts against commit ``240a4cf``.
+
+1.3 Views and figures
+---------------------
+
+``make handoff GRADE=1125mhz`` builds the grade's views into
+``build/handoff_1125mhz/`` under the design's file names, beside release
+1.1's, with manifests that name the commit and the level. On run 12's
+layout every read-back check passed: timing within 0.22 ps (tile) and
+0.88 ps (top) of the sign-off, the LEF pins against the GDS, the layout,
+and the grade's top LEF against release 1.1's, 513 of 513 pins equal.
+Each check failed on its damaged view. The main figures are given in the
+following table.
+
+==============================  ======================  ======================
+Figure                          Specification           Run 12
+==============================  ======================  ======================
+Compute clock, slow corner      888 ps                  +33.7 ps tile,
+                                                        +24.6 ps top
+Hold, fast corner               8 ps uncertainty        +4.3 ps tile,
+                                                        +8.5 ps top
+Skew through the hierarchy      at most 100 ps          53.7 ps
+Static IR drop, top             2.25% share             1.69% VDD, 1.79% VSS
+Static IR drop, tile            0.75% share             0.19%
+SLVT share, tile / top          at most 25%             11.7% / 18.4%
+pass_cycles, pass time          at most 6,600           6,366, 5.653 us
+Power, workload                 none                    363 mW, estimate
+Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
+Release bars, tile / top        SIGNOFF PASS            PASS / no verdict
+==============================  ======================  ======================
+
+
+1.4 Open items
+--------------
+
+The grade's tile holds +4.3 ps at the fast corner against release 1.1's
++7.9 ps, and global routing of its top ends six edges over the adjusted
+capacity with detailed routing clean. Run 12 was not one ``make
+signoff`` that passed in full: release 1.0's top was not signed off
+again in it. The other open items of release 1.1 stand for both grades
+(Ithaca-FPA integration notes, section 11).
+
+2. Release 1.1
+==============
+
+2.1 Change
 ----------
 
 Release 1.1 puts the top's 390 stream pins on the notch's edges. The write
@@ -30,7 +109,7 @@ specification, section 6.4), and a tile-level bench checks them at the
 tile's own pins. As an extra bench of the tile's sign-off it catches the
 three tile mutants that showed only there.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The release's layout is built from commit ``ff91d1b``: one
@@ -42,7 +121,7 @@ The release's layout is built from commit ``ff91d1b``: one
 ``v1.1``, changes only documents and run records against commit
 ``ff91d1b``.
 
-1.3 Views and figures
+2.3 Views and figures
 ---------------------
 
 ``make handoff`` builds the top's views from the ECO database and the
@@ -81,7 +160,7 @@ Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
 Release bars, ECO               SIGNOFF PASS            SIGNOFF PASS
 ==============================  ======================  ====================
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The open items of release 1.0 stand but the pin check: thin margins at
@@ -92,10 +171,10 @@ bench for mutants and coverage but not at a release, so a release judges
 the tile's mutants by the top-level bench alone. The full list is in the
 integration notes (Ithaca-FPA integration notes, section 11).
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
@@ -111,7 +190,7 @@ none of the layout's inputs. Its hand-off views were built on run 08's
 layout with the hand-off scripts of commit ``0f82fc7``, which are the
 release commit's, and their manifests name that commit.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff`` builds every view of both levels from their final
@@ -142,12 +221,12 @@ The read-back checks of ``make handoff`` passed on run 08's layout except
 one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
 0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
 the three corners, and the GDS and DEF read back with their cells and
-outlines. The top's LEF pin check fails (section 2.4). Each of these
+outlines. The top's LEF pin check fails (section 3.4). Each of these
 checks fails on a damaged copy of a view (a SPEF with tripled
 capacitances, a LEF pin moved off its place, a DEF with a tile moved),
 as ``make handoff-check-damaged`` shows.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures are given in the following table. They come from run
@@ -171,7 +250,7 @@ Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand

@@ -685,7 +685,9 @@ of the broadcast tree at the period of the grade. Run 10 gives the worst
 hop, relay A 1 to relay B 1.0, +154.6 ps of setup slack at the slow
 corner at 941 ps. A shorter period moves the required time of each hop by
 the difference, and the same layout would keep +154.6 - 53 = +101.6 ps at
-888 ps. The hold slack of the hops does not depend on the period.
+888 ps. The hold slack of the hops does not depend on the period. On the
+grade's own layout the worst hop of the flat timing, again relay A 1 to
+relay B 1.0, has +107.2 ps at 888 ps (run 12).
 
 10.6 SRAM paths
 ---------------

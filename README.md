@@ -5,7 +5,8 @@
 # Ithaca-FPA
 
 Ithaca-FPA is the neighbor-force block of a star-cluster N-body
-accelerator, built in ASAP7 for 1.0625 GHz at the slow corner. It holds
+accelerator, built in ASAP7 for 1.0625 GHz at the slow corner, and as a
+second speed grade of the same design for 1.125 GHz. It holds
 the state of 1,024 particles in eight SRAMs, predicts the active and field
 particles to the system time, and sums the near-field acceleration, jerk
 and potential of two active particles in each of 12 copies of a hardened
@@ -23,30 +24,72 @@ ECO of release 1.1 changes that layout only at the 390 stream pins, by
 
 ## Status
 
+Release 1.2 adds the 1.125 GHz speed grade (888 ps), levels
+`fpa_tile_1125mhz` and `ithaca_fpa_1125mhz`, with release 1.1's RTL,
+outlines, floorplan and top-level pins, so that a chip floorplan takes
+either grade. It was closed by synthesis and layout at the new period with
+release 1.1's flow settings and its tile outline (`runs/11_grade_1125mhz.rst`).
+One `make signoff` from a clean checkout of commit `240a4cf` with an empty
+build folder (run 12, `runs/12_release_1_2.rst`) built release 1.1's three
+levels and the grade's two side by side, byte for byte the layouts of run
+10 and of run 11's second build. It gave SIGNOFF PASS at `fpa_tile`,
+`ithaca_fpa_eco1`, `fpa_tile_1125mhz` and, signed off again alone after
+the out-of-memory killer ended the first run, `ithaca_fpa_1125mhz`, with
+the grade's second DRC draw and every project check of both grades
+passing (open items below). `signoff run --release` gives SIGNOFF PASS at
+`fpa_tile_1125mhz`; at `ithaca_fpa_1125mhz` its first run stopped when the
+disk filled, and its second run had not ended when this commit was made.
+`make handoff` and `make handoff GRADE=1125mhz` build both grades' views
+on run 12's layout, every read-back check passes, the grade's top LEF
+equals release 1.1's pin for pin, and each check fails on its damaged
+view. The figures below come from commit `240a4cf` (run 12).
+
 Release 1.1 (tag `v1.1`) moves the top's 390 stream pins onto the notch's
 edges by a metal-only ECO on the routed top of release 1.0, as the level
-`ithaca_fpa_eco1`. One `make signoff` from a clean checkout of commit
-`ff91d1b` with an empty build folder (run 10, 144 min at 8
-layout and 12 sign-off threads) builds both levels of release 1.0, then
-the ECO, and gives SIGNOFF PASS at `fpa_tile`, `ithaca_fpa` and
-`ithaca_fpa_eco1`, with every project check passing. On that layout,
-`signoff run --release` gives SIGNOFF PASS at `ithaca_fpa_eco1`, and
-`make handoff` builds the top's views from the ECO database and the
-tile's as before: every read-back check passes, the top's pin check with
-0 faults, and each fails on its damaged view. `signoff/pending` is empty. The
-records are `runs/09_pin_eco.rst` (diagnosis and ECO) and
-`runs/10_release_1_1.rst` (the clean run), with excerpts in
-`runs/excerpts/`, and the release note is `doc/release.rst`.
+`ithaca_fpa_eco1` (records `runs/09_pin_eco.rst` and
+`runs/10_release_1_1.rst`). Its figures below come from run 10, the clean
+run of commit `ff91d1b`, and run 12 gave the same sign-off figures at
+`fpa_tile` and `ithaca_fpa_eco1`. Release 1.0 stays buildable from the
+same files: `build/ithaca_fpa/` holds its top, `make handoff
+HANDOFF_TOP_LEVEL=ithaca_fpa` gives its views and `make checks
+CHECK_TOP=ithaca_fpa` its project checks. The release notes are
+`doc/release.rst`, and `signoff/pending` is empty.
 
-Release 1.0 stays buildable from the same files. `make layout` builds its
-levels before it applies the ECO, and `build/ithaca_fpa/` holds its top.
-`make handoff HANDOFF_TOP_LEVEL=ithaca_fpa` gives its hand-off views, and
-`make checks CHECK_TOP=ithaca_fpa` its project checks.
+### 1.125 GHz grade
 
-The figures below come from run 10, the clean run of commit
-`ff91d1b`, unless the last column names another run. Run 10's
-layout of both levels equals run 08's, and the ECO level's figures equal
-those of run 09 on run 08's rebuilt layout.
+The grade's targets against its measured figures are given below, from
+run 12 unless the last column names another run. The pass time is
+`pass_cycles` times the period.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock, slow corner | 888 ps (1.125 GHz), SS 0.63 V 100 C | setup slack tile +33.7 ps, top +24.6 ps (by the grade tile's Liberty view) | sign-off, run 12 |
+| Hold, fast corner | 8 ps uncertainty | hold slack tile +4.3 ps, top +8.5 ps | sign-off, run 12 |
+| Release 1.1 at 888 ps | starting point | tile -22.6 ps, top -36.3 ps (131 and 68 failing endpoints) | run 11 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +107.2 ps setup slow, +34.3 ps hold fast, each tile's spread reported | `make check-flat-timing`, run 12 |
+| Skew through the hierarchy | at most 100 ps | 53.7 ps slow, 42.2 ps fast | `make check-skew`, run 12 |
+| Port skew and clock slew, top | 44.4 ps, 60 ps | 14.2 ps (slow), 27.1 ps (typical) | sign-off, run 12 |
+| Cells | tile 54,000, top's own 106,000 planned; about 450,000 in all | tile 33,238 synthesized, 36,277 routed; top 53,818 synthesized, 71,034 routed; 452,598 synthesized logic cells in all | sign-off, run 12 |
+| pass_cycles and pass time | at most 6,600 | 6,366 cycles, 5.653 us (release 1.1: 5.990 us) | bench `test=workload`, run 12 |
+| Stall run bit-identical | required | passes at 20% stall cycles | bench `test=stall`, run 12 |
+| Die area | as release 1.1 | tile 9,612.15 um^2 (85.56 x 112.344 um); top 294,336 um^2 | sign-off, run 12 |
+| Utilization, tile | 60% | 59.3% routed | `make check-floorplan`, run 12 |
+| Channels between tiles | at most 12 um | widest 10.78 um | `make check-floorplan`, run 12 |
+| SLVT share | at most 25% | tile 11.7%, top 18.4% | `make check-vt`, run 12 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.19%; top 1.69% VDD (11.8 mV), 1.79% VSS (12.5 mV) | sign-off, run 12 |
+| Power, workload | none | tile 20.4 mW; top 363 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 12 |
+| DRC | no rule beyond a stock block's | none, on the drawn windows of each level; the top also on a second draw of 602 windows (`--seed 2`) | sign-off, run 12 |
+| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 8 chains of at most 1,798; all shift | `make check-scan`, run 12 |
+| Resets | minimum lengths | four-state and random-start runs pass, each reset alone and both | `make check-reset-x`, `make check-reset-random`, run 12 |
+| Relay hops | at most 220 um | at most 220 um, 0 faults | `make check-relays`, run 12 |
+| Pins and outline as release 1.1 | every pin the same | 513 of 513 pins equal in name, direction, use, layer, shape and place, same size and origin; one pin moved 1 nm fails the check | `make handoff GRADE=1125mhz`, run 12 |
+| Mutants | bars of the sign-off | top 96.7% of all, 85% of control; tile 90% and 90% with its tile-level bench, 90% and 75% by the top-level bench alone | sign-off, run 12 |
+| Release bars | SIGNOFF PASS | tile PASS; top not yet judged (first run stopped by a full disk, second running) | `signoff run --release`, run 12 |
+
+### Release 1.1
+
+The release's figures come from run 10 unless the last column names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,7 +102,7 @@ those of run 09 on run 08's rebuilt layout.
 | Cells, tile | 54,000 planned (1.5 x allowed in synthesis) | 32,922 synthesized, 36,433 routed | run 01, run 10 |
 | Cells, top's own | 106,000 planned, corrected at RTL freeze (1.5 x allowed in synthesis) | 53,270 synthesized, 73,965 routed, none added by the ECO | run 10 |
 | Cells, all levels | about 450,000 | 448,258 synthesized logic cells (sign-off's count), 511,161 routed | sign-off, run 10 |
-| pass_cycles | at most 6,600 | 6,366 | bench `test=workload`, run 10 |
+| pass_cycles and pass time | at most 6,600 | 6,366 cycles, 5.990 us | bench `test=workload`, run 10 |
 | Stall run bit-identical | required | passes at 19% stall cycles | bench `test=stall`, run 10 |
 | Die area | tile at most 9,612.2 um^2, top at most 294,337 um^2 | tile 9,612.15 um^2; top 294,336 um^2 (bounding rectangle) | sign-off, run 10 |
 | Utilization, tile | 60% | 59.0% routed | `make check-floorplan`, run 10 |
@@ -73,25 +116,37 @@ those of run 09 on run 08's rebuilt layout.
 | Power, workload | none | tile 19.2 mW; top 345 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 10 |
 | Stream pins on the notch's edges | each pin on the outline | 390 of 390 end on the edge; hand-off pin check 0 faults; 1 nm across the edge fails the floorplan check | `make check-floorplan`, `make handoff`, run 10 |
 | Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 10 |
-| CI | about 20 minutes | passed in 1,286 s on the landing of commit `4df4813` (tag `v1.1`), 86 s over the aim; a local run on commit `ff91d1b`, pinned to 7 cores beside run 10, passed in 1,742 s | CI of the landing; local run of `.ci/run` with an empty HOME |
+| CI | about 20 minutes | passed in 1,286 s on the landing of release 1.1, 86 s over the aim; the two-stream CI of release 1.2 passed in 1,562 s on 7 shared cores, and its 15-core time is not yet measured | CI of the landing; local run of `.ci/run` with an empty HOME |
 
 ## Open items
 
-- Global routing of the top ends 2 edges over the adjusted capacity on
-  M5, where the hop nets from relay A 0 into the upper arm's two relay B
-  fences leave tile `g_arm_tiles[0].g_tile[1]` (run 08, section 5), and
-  the tile's one edge beside its left pin column remains (free real
-  tracks, detailed routing clean at both levels).
-- The top's margins are thin: setup +16.6 ps at the slow corner and hold
-  +5.4 ps at the fast corner.
+- In run 12 the sign-offs of `ithaca_fpa` (release 1.0's top) and
+  `ithaca_fpa_1125mhz` were ended by the kernel's out-of-memory killer,
+  while a third sign-off run outside `make signoff` stood beside them.
+  The grade's top was signed off again alone on the same build. Release
+  1.0's top was not: its layout equals run 10's byte for byte, where it
+  gave SIGNOFF PASS, and the ECO level built on it passed in run 12. So
+  run 12 is not one `make signoff` that passed in full, and its 147 min
+  leave out one top-level sign-off (about an hour at 7 threads).
+- The grade's margins are thin in places: the tile's hold +4.3 ps
+  (release 1.1 +7.9 ps), lowest at `bc_rst` into `rst_q`; the top's
+  predictor path +24.5 ps and the functional-mode scan port
+  `scan_out[13]` +11.6 ps by the project's own timing (run 11,
+  section 3). Release 1.1's top keeps +16.6 ps setup and +5.4 ps hold.
+- Global routing ends over the adjusted capacity on 6 edges of the
+  grade's top (M2 to M4, free real tracks) and on 2 edges of release
+  1.1's top (M5) and 1 of its tile; the grade's tile has none. Detailed
+  routing is clean at every level.
+- On the router's own extraction the hop from relay A 1 to relay B 1.0
+  read 75 ps less slack than on the sign-off's in run 11's first build
+  (+40.8 against +115.7 ps), where slew repair had put weak delay cells on
+  its route; the grade's final layout reads +107.2 ps in flat timing.
 - The sign-off's IR model joins each tile's current at the middle of its
   24 M5 straps (run 06, section 2). The figures above are the sign-off's;
-  the tile's own drop (0.16%) is its own.
-- Four mutants of the top and five of the tile survive the benches (the
-  sign-off's bars are met at both levels). The tile's figure comes from
-  the sign-off's mutation run of the tile with the tile-level bench in
-  run 10, and the top's from run 10's runs of `ithaca_fpa` and
-  `ithaca_fpa_eco1`, which give the same four. None is reachable through the top's ports under the
+  the tile's own drop is its own.
+- Four mutants of the top and five of the tile survive the benches at
+  both grades (the sign-off's bars are met at every level), the same as
+  in run 10. None is reachable through the top's ports under the
   interface's rules, as read from the sign-off's mutated netlists and the
   RTL, with no proof run (table below).
 - The tile's chain valid bits (`beat_valid` and `chain_out_valid`) change
@@ -105,21 +160,25 @@ those of run 09 on run 08's rebuilt layout.
   sign-off counts such an extra bench for mutants and coverage, but not
   at a release. A release therefore judges the tile's mutants by the
   top-level bench alone, which leaves these three standing and catches 15
-  of 20 in control logic (75%, above the bar of 70%).
+  of 20 in control logic (75%, above the bar of 70%) at both grades.
 - The SRAMs have typical timing views and no layout: timing through them,
   power and IR are estimates, and DRC and LVS take them as their LEF
   pins.
 - The sign-off's RTL comparison of the tile rests on random cycles for
-  365 of 19,890 compare points (the multipliers' products).
-- DRC samples 602 of the top's 3,009 windows in each draw. Two draws of
-  the ECO level passed (runs 09 and 10), and 12 to 15 windows of each draw
-  reach each stream pin row; no deck ran over the whole die.
-- CI took 1,286 s on the landing of commit `4df4813`, 86 s over its
-  20-minute aim.
+  365 of 19,890 compare points (the multipliers' products) at release
+  1.1 and 372 at the grade.
+- DRC samples 602 of the top's 3,009 windows in each draw. Two draws
+  passed at each top (release 1.1's ECO level in runs 09 and 10, the
+  grade's in run 12); no deck ran over the whole die.
+- CI took 1,286 s on the landing of release 1.1, 86 s over its 20-minute
+  aim. Release 1.2 runs it in two streams; its time on 15 cores is
+  estimated at 1,050 to 1,120 s from earlier step times, and the landing
+  will measure it.
 
 ## Surviving mutants
 
-The survivors are given in the following table. Those of the tile come
+The survivors are given in the following table. The grade's levels gave
+the same survivors in run 12. Those of the tile come
 from the sign-off's mutation run of the tile with the tile-level bench,
 run 10, which catches 27 of 30 mutants over all modules
 (90%) and 18 of 20 in control logic (90%). At a release the sign-off
@@ -153,11 +212,11 @@ the pictures.
 | Command | What it does |
 |---|---|
 | `./.ci/run` | the test command: runs `make ci` |
-| `make signoff` | both levels from the RTL to GDS, the sign-off of each level and the project checks |
-| `make layout` | both levels from synthesis to GDS, tile first |
+| `make signoff` | every level of release 1.1 and of the 1.125 GHz grade from the RTL to GDS, the sign-off of each level and the project checks of both grades; nothing else may run beside it, since two top-level sign-offs fill the machine's memory |
+| `make layout` | both levels from synthesis to GDS, tile first (`GRADE=1125mhz` for the grade) |
 | `make sim` | every testbench run, in the simulator and in Verilator |
-| `make checks` | the project's own checks |
-| `make handoff` | the hand-off views of both levels, their read-back checks, and the same checks on damaged views, which must fail |
+| `make checks` | the project's own checks (`GRADE=1125mhz` for the grade) |
+| `make handoff` | the hand-off views of both levels, their read-back checks, and the same checks on damaged views, which must fail (`GRADE=1125mhz` for the grade's, into `build/handoff_1125mhz/`) |
 | `make help` | every target |
 
 Build products go to `build/`, which may be a link to a cache folder.
