@@ -181,9 +181,10 @@ help:
 	  layout         "both levels from synthesis to GDS, tile first, then the top's pin stage (GRADE=1125mhz for the grade)" \
 	  eco-pins-top   "the top's metal-only pin ECO on its final database, into $(BUILD)/ithaca_fpa_eco1" \
 	  signoff        "layout of every grade, the sign-off of every level and the project checks" \
-	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing, floorplan and notch" \
-	  handoff        "hand-off views of both levels into $(BUILD)/handoff, their read-back checks, and those on damaged views" \
+	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing, floorplan and notch (GRADE=1125mhz for the grade)" \
+	  handoff        "hand-off views of both levels into $(BUILD)/handoff (GRADE=1125mhz: handoff_1125mhz), their read-back checks, and those on damaged views" \
 	  handoff-check  "read-back checks of the hand-off views" \
 	  handoff-check-damaged "the read-back checks on damaged copies of views, each of which must fail" \
 	  ci             "the CI sequence" \
+	  timing-classes "failing endpoints of a final layout by path class at a grade's period" \
 	  help           "this list"
