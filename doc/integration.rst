@@ -415,7 +415,6 @@ Grade's tile hold              +4.3 ps at the fast corner (release 1.1:       (r
 Grade's global routing         six edges over the adjusted capacity at the    (run 12)
                                top, with free real tracks, and detailed
                                routing clean
-Grade's release bars, top      no verdict yet (section 12)                    (run 12)
 =============================  =============================================  ==========
 
 12. Speed grade 1.125 GHz

@@ -38,9 +38,9 @@ at ``fpa_tile``, ``ithaca_fpa_eco1`` and ``fpa_tile_1125mhz``, and, run
 again alone after the out-of-memory killer ended the first run, at
 ``ithaca_fpa_1125mhz``, with a second DRC draw of the grade's top and
 every project check of both grades passing. ``signoff run --release``
-gives SIGNOFF PASS at ``fpa_tile_1125mhz``. At ``ithaca_fpa_1125mhz`` the
-release bars have no verdict yet: the first run stopped when the disk
-filled, and the second had not ended when the release commit was made.
+gives SIGNOFF PASS at ``fpa_tile_1125mhz`` and ``ithaca_fpa_1125mhz`` on
+the same layout, the top's in a second run after the first stopped on a
+full disk.
 Release 1.1's layouts and record figures came out as in run 10. The
 release commit, tagged ``v1.2``, changes only documents, run records,
 CI and the hand-off scripts against commit ``240a4cf``.
@@ -71,7 +71,7 @@ SLVT share, tile / top          at most 25%             11.7% / 18.4%
 pass_cycles, pass time          at most 6,600           6,366, 5.653 us
 Power, workload                 none                    363 mW, estimate
 Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
-Release bars, tile / top        SIGNOFF PASS            PASS / no verdict
+Release bars, tile / top        SIGNOFF PASS            PASS / PASS      
 ==============================  ======================  ======================
 
 

@@ -129,8 +129,10 @@ and 75% of those in control logic.
 At ``ithaca_fpa_1125mhz`` the release bars were started at 20:28 beside
 the hand-off. Its DRC stopped when the disk filled (``errno=28`` writing
 a window's GDS), and the run was ended. Old build folders were deleted
-and the run was started again alone at 20:47 with 14 threads. Its
-verdict is not part of this record.
+and the run was started again alone at 20:47 with 14 threads, and ended
+at 21:38 with::
+
+    SIGNOFF PASS ithaca_fpa_1125mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 ``make handoff`` (release 1.1, the top from ``ithaca_fpa_eco1``) and
 ``make handoff GRADE=1125mhz`` ran on run 12's build with the hand-off
@@ -151,8 +153,6 @@ manufacturing grid step (1 nm).
   ended by the out-of-memory killer, the grade's was run again alone and
   passed, and release 1.0's top (``ithaca_fpa``) was not run again. Its
   layout equals run 10's byte for byte.
-- The release bars of ``ithaca_fpa_1125mhz`` have no verdict in this
-  record.
 - The run took 147 min to its end, short of a full run, since one
   top-level sign-off failed early; a full run with two top-level
   sign-offs at a time should take about 3.5 hours by the step times

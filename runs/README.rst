@@ -64,4 +64,6 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 12   top ECO, sign-off, clean    240a4cf      +16.6     0          +5.4      n/a       pass   10,545
 12   tile 888, sign-off, clean   240a4cf      +33.7     0          +4.3      0         pass   5,433
 12   top 888, sign-off, clean    240a4cf      +24.6     0          +8.5      6 edges   pass   10,370
+12   tile 888, release bars      240a4cf      +33.7     0          +4.3      n/a       pass   5,433
+12   top 888, release bars       240a4cf      +24.6     0          +8.5      n/a       pass   10,370
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

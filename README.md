@@ -37,8 +37,8 @@ levels and the grade's two side by side, byte for byte the layouts of run
 the out-of-memory killer ended the first run, `ithaca_fpa_1125mhz`, with
 the grade's second DRC draw and every project check of both grades
 passing (open items below). `signoff run --release` gives SIGNOFF PASS at
-`fpa_tile_1125mhz`; at `ithaca_fpa_1125mhz` its first run stopped when the
-disk filled, and its second run had not ended when this commit was made.
+`fpa_tile_1125mhz` and `ithaca_fpa_1125mhz` on that layout (the top's
+second run, after the first stopped on a full disk).
 `make handoff` and `make handoff GRADE=1125mhz` build both grades' views
 on run 12's layout, every read-back check passes, the grade's top LEF
 equals release 1.1's pin for pin, and each check fails on its damaged
@@ -84,7 +84,7 @@ run 12 unless the last column names another run. The pass time is
 | Relay hops | at most 220 um | at most 220 um, 0 faults | `make check-relays`, run 12 |
 | Pins and outline as release 1.1 | every pin the same | 513 of 513 pins equal in name, direction, use, layer, shape and place, same size and origin; one pin moved 1 nm fails the check | `make handoff GRADE=1125mhz`, run 12 |
 | Mutants | bars of the sign-off | top 96.7% of all, 85% of control; tile 90% and 90% with its tile-level bench, 90% and 75% by the top-level bench alone | sign-off, run 12 |
-| Release bars | SIGNOFF PASS | tile PASS; top not yet judged (first run stopped by a full disk, second running) | `signoff run --release`, run 12 |
+| Release bars | SIGNOFF PASS | tile PASS, top PASS (30 passed) | `signoff run --release`, run 12 |
 
 ### Release 1.1
 
