@@ -31,28 +31,136 @@ of release 1.1 and of the 1.125 GHz grade, levels `ithaca_fpa_eco2` and
 `runs/13_tags_eco.rst`). The RTL, model and bench changes are patches in
 `eco/` that make applies to a copy, since `rtl/`, `model/`, `tb/` and
 `tests/cases/` stay as released. On run 13's eighth build, from commit
-`56555de`, both ECO levels give SIGNOFF PASS (30 passed each):
-`ithaca_fpa_eco2` with setup slack +8.5 ps (release 1.1: +16.6 ps) and
-hold +5.4 ps, `ithaca_fpa_1125mhz_eco2` with +24.6 ps and +8.5 ps, as its
-start. The ECO adds 85 and 93 cells, removes, resizes and moves none, and
-routes 154 and 181 nets again (the router moved 16 and 30 of them to make
-way). Every project check of both ECO tops passes, and the patched bench
-fails on release 1.1's untagged netlist. `make handoff ECO2=1` builds
-both ECO levels' views, every read-back check passes on them and fails on
-its damaged view, and each ECO top's LEF equals release 1.1's pin for
-pin. The clean `make signoff` of all seven levels, `--release`, the
-second DRC draws and the tag `v1.3` are still to come; the open items below list them. The figures of
-the tables below are those of releases 1.1 and 1.2.
+`56555de`, both ECO levels give SIGNOFF PASS (30 passed each); the table
+below gives their figures. Every project check of both ECO tops passes,
+the patched bench fails on release 1.1's untagged netlist, and `make
+handoff ECO2=1` builds both ECO levels' views, every read-back check
+passes on them and fails on its damaged view, and each ECO top's LEF
+equals release 1.1's pin for pin. The clean `make signoff` of all seven
+levels, `signoff run --release` at both ECO levels, the second DRC draws
+and the tag `v1.3` are still to come (open items).
+
+Release 1.2 (tag `v1.2`) adds the 1.125 GHz speed grade (888 ps), levels
+`fpa_tile_1125mhz` and `ithaca_fpa_1125mhz`, with release 1.1's RTL,
+outlines, floorplan and top-level pins (`runs/11_grade_1125mhz.rst`,
+`runs/12_release_1_2.rst`). Its figures below come from commit `240a4cf`
+(run 12): SIGNOFF PASS at `fpa_tile`, `ithaca_fpa_eco1`,
+`fpa_tile_1125mhz` and, signed off again alone after the out-of-memory
+killer ended the first run, `ithaca_fpa_1125mhz`; `signoff run
+--release` passes at both of the grade's levels.
+
+Release 1.1 (tag `v1.1`) moves the top's 390 stream pins onto the notch's
+edges by a metal-only ECO on the routed top of release 1.0, as the level
+`ithaca_fpa_eco1` (records `runs/09_pin_eco.rst` and
+`runs/10_release_1_1.rst`). Its figures below come from run 10, the clean
+run of commit `ff91d1b`, and run 12 gave the same sign-off figures at
+`fpa_tile` and `ithaca_fpa_eco1`. Release 1.0 stays buildable from the
+same files: `build/ithaca_fpa/` holds its top, `make handoff
+HANDOFF_TOP_LEVEL=ithaca_fpa` gives its views and `make checks
+CHECK_TOP=ithaca_fpa` its project checks. The release notes are
+`doc/release.rst`, and `signoff/pending` is empty.
+
+### Record tags (release 1.3, in progress)
+
+The ECO levels' targets (issue of the change, specification section 11,
+and the `[frozen]` goals of each level's sign-off configuration) against
+the measured figures of run 13's eighth build (commit `56555de`), first
+`ithaca_fpa_eco2` (941 ps) and then `ithaca_fpa_1125mhz_eco2` (888 ps).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Record tag | beat 2 [127:123] the start command's pass tag, [122:118] the entry | the patched bench passes its 12 runs on the patched RTL, every beat compared in full, and fails all 12 on release 1.1's untagged netlist | sign-off and gate-level bench, run 13 |
+| Compute clock, slow corner | 941 ps and 888 ps | setup slack +8.5 ps (start +16.6 ps) and +24.6 ps (start +24.6 ps) | sign-off, run 13 |
+| Hold, fast corner | 8 ps uncertainty | +5.4 ps and +8.5 ps, both as at the start | sign-off, run 13 |
+| Cells added | at most 120 | 85 and 93 | sign-off, run 13 |
+| Cells removed, resized, moved | none | 0, 0, 0 at both levels | sign-off, run 13 |
+| Nets routed again | at most 250 | 154 and 181 | sign-off, run 13 |
+| Frozen tiles, SRAMs, ports, pins, pin order, outline, placement, clock tree | held | 7 of 7 items at both levels; the 20 new registers named as added sinks | sign-off, run 13 |
+| Pins and outline as release 1.1 | every pin the same | 513 of 513 pins equal at both levels | `make handoff ECO2=1`, run 13 |
+| Equivalence | ECO netlist against the patched RTL | `equiv` and `rtl` pass at both levels | sign-off, run 13 |
+| Scan | chains of at most 2,000 flops | 8 chains, 12,815 flops with the 20 new ones, longest 1,818; all shift | `make checks ECO2=1`, run 13 |
+| SLVT share | at most 25% | 11.4% and 18.4% | `make checks ECO2=1`, run 13 |
+| Static IR drop | 2.25% top | 1.68% and 1.79% (worst rail) | sign-off, run 13 |
+| Power, workload | none | 345 mW and 364 mW (estimate) | sign-off, run 13 |
+| pass_cycles | unchanged | 6,366 at both levels | sign-off, run 13 |
+| Mutants and coverage | bars of the sign-off | 96.7% of all and 85% of control mutants; 99.3% of lines, 98.9% of branches | sign-off, run 13 |
+| DRC | no rule beyond a stock block's | none on the first draw at each level; the second draws are still to run | sign-off, run 13 |
+| Release bars | SIGNOFF PASS | not yet run | |
+| CI | about 20 minutes | 1,055 s on the landing of commit `5ddd2ce` | CI of the landing |
+
+### 1.125 GHz grade
+
+The grade's targets against its measured figures are given below, from
+run 12 unless the last column names another run. The pass time is
+`pass_cycles` times the period.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock, slow corner | 888 ps (1.125 GHz), SS 0.63 V 100 C | setup slack tile +33.7 ps, top +24.6 ps (by the grade tile's Liberty view) | sign-off, run 12 |
+| Hold, fast corner | 8 ps uncertainty | hold slack tile +4.3 ps, top +8.5 ps | sign-off, run 12 |
+| Release 1.1 at 888 ps | starting point | tile -22.6 ps, top -36.3 ps (131 and 68 failing endpoints) | run 11 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +107.2 ps setup slow, +34.3 ps hold fast, each tile's spread reported | `make check-flat-timing`, run 12 |
+| Skew through the hierarchy | at most 100 ps | 53.7 ps slow, 42.2 ps fast | `make check-skew`, run 12 |
+| Port skew and clock slew, top | 44.4 ps, 60 ps | 14.2 ps (slow), 27.1 ps (typical) | sign-off, run 12 |
+| Cells | tile 54,000, top's own 106,000 planned; about 450,000 in all | tile 33,238 synthesized, 36,277 routed; top 53,818 synthesized, 71,034 routed; 452,598 synthesized logic cells in all | sign-off, run 12 |
+| pass_cycles and pass time | at most 6,600 | 6,366 cycles, 5.653 us (release 1.1: 5.990 us) | bench `test=workload`, run 12 |
+| Stall run bit-identical | required | passes at 20% stall cycles | bench `test=stall`, run 12 |
+| Die area | as release 1.1 | tile 9,612.15 um^2 (85.56 x 112.344 um); top 294,336 um^2 | sign-off, run 12 |
+| Utilization, tile | 60% | 59.3% routed | `make check-floorplan`, run 12 |
+| Channels between tiles | at most 12 um | widest 10.78 um | `make check-floorplan`, run 12 |
+| SLVT share | at most 25% | tile 11.7%, top 18.4% | `make check-vt`, run 12 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.19%; top 1.69% VDD (11.8 mV), 1.79% VSS (12.5 mV) | sign-off, run 12 |
+| Power, workload | none | tile 20.4 mW; top 363 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 12 |
+| DRC | no rule beyond a stock block's | none, on the drawn windows of each level; the top also on a second draw of 602 windows (`--seed 2`) | sign-off, run 12 |
+| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 8 chains of at most 1,798; all shift | `make check-scan`, run 12 |
+| Resets | minimum lengths | four-state and random-start runs pass, each reset alone and both | `make check-reset-x`, `make check-reset-random`, run 12 |
+| Relay hops | at most 220 um | at most 220 um, 0 faults | `make check-relays`, run 12 |
+| Pins and outline as release 1.1 | every pin the same | 513 of 513 pins equal in name, direction, use, layer, shape and place, same size and origin; one pin moved 1 nm fails the check | `make handoff GRADE=1125mhz`, run 12 |
+| Mutants | bars of the sign-off | top 96.7% of all, 85% of control; tile 90% and 90% with its tile-level bench, 90% and 75% by the top-level bench alone | sign-off, run 12 |
+| Release bars | SIGNOFF PASS | tile PASS, top PASS (30 passed) | `signoff run --release`, run 12 |
+
+### Release 1.1
+
+The release's figures come from run 10 unless the last column names
+another run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Compute clock, slow corner | 941 ps (1.0625 GHz), SS 0.63 V 100 C | setup slack tile +30.5 ps, top +16.6 ps before and after the ECO (by the tile's Liberty view) | sign-off, run 10 |
+| Hold, fast corner | 8 ps uncertainty | hold slack tile +7.9 ps, top +5.4 ps before and after the ECO | sign-off, run 10 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +154.6 ps setup slow, +31.7 ps hold fast, each tile's spread reported | `make check-flat-timing`, run 10 |
+| Skew through the hierarchy | at most 100 ps | 73.5 ps slow, 57.7 ps fast | `make check-skew`, run 10 |
+| Port skew and clock slew, top | 47.05 ps, 60 ps | 22.5 ps (slow), 30.1 ps (typical) | sign-off, run 10 |
+| Tiles | 12 to 16 | 12 | run 01 |
+| Cells, tile | 54,000 planned (1.5 x allowed in synthesis) | 32,922 synthesized, 36,433 routed | run 01, run 10 |
+| Cells, top's own | 106,000 planned, corrected at RTL freeze (1.5 x allowed in synthesis) | 53,270 synthesized, 73,965 routed, none added by the ECO | run 10 |
+| Cells, all levels | about 450,000 | 448,258 synthesized logic cells (sign-off's count), 511,161 routed | sign-off, run 10 |
+| pass_cycles and pass time | at most 6,600 | 6,366 cycles, 5.990 us | bench `test=workload`, run 10 |
+| Stall run bit-identical | required | passes at 19% stall cycles | bench `test=stall`, run 10 |
+| Die area | tile at most 9,612.2 um^2, top at most 294,337 um^2 | tile 9,612.15 um^2; top 294,336 um^2 (bounding rectangle) | sign-off, run 10 |
+| Utilization, tile | 60% | 59.0% routed | `make check-floorplan`, run 10 |
+| Channels between tiles | at most 12 um | widest 10.78 um | `make check-floorplan`, run 10 |
+| SLVT share | at most 25% | tile 11.1%, top 11.4% | `make check-vt`, run 10 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.16%; top 1.58% VDD (11.1 mV), 1.68% VSS (11.8 mV) | sign-off, run 10 |
+| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level; the ECO also on a second draw of 602 windows | sign-off, run 10; run 09 |
+| Scan | chains of at most 2,000 flops | tile 4 chains of 1,646 to 1,647; top 8 chains of at most 1,798; all shift | `make check-scan`, run 10 |
+| Resets | minimum lengths | four-state and random-start runs pass, each reset alone and both | `make check-reset-x`, `make check-reset-random`, run 10 |
+| Relay hops | at most 220 um | at most 220 um, 0 faults | `make check-relays`, run 10 |
+| Power, workload | none | tile 19.2 mW; top 345 mW with the tiles (estimate: SRAMs by their stated 6 and 2 mW) | sign-off, run 10 |
+| Stream pins on the notch's edges | each pin on the outline | 390 of 390 end on the edge; hand-off pin check 0 faults; 1 nm across the edge fails the floorplan check | `make check-floorplan`, `make handoff`, run 10 |
+| Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 10 |
+| CI | about 20 minutes | passed in 1,286 s on the landing of release 1.1, 86 s over the aim; 972 s on the landing of release 1.2, in two streams | CI of each landing |
 
 ## Open items
 
 - Release 1.3 is not yet made: the clean `make signoff` of the seven
-  levels (which now runs the five top-level sign-offs one after another,
-  since two at once filled the memory in run 13), `signoff run --release`
-  at both ECO levels and their second DRC draws are still to run, and the
-  ECO levels' figures are not yet in this README's tables. The projected
-  time of that run is about 5 hours (five top-level sign-offs of about 53
-  minutes each, measured in run 13), so it must start early in a session.
+  levels (run 14, which runs the five top-level sign-offs one after
+  another, since two at once filled the memory in run 13), `signoff run
+  --release` at both ECO levels and their second DRC draws are still to
+  come, and the ECO levels' figures in the table above are those of run
+  13's eighth build. The projected time of the clean run is about 5
+  hours (five top-level sign-offs of about 53 minutes each, measured in
+  run 13, after about an hour of layout).
 - The ECO costs release 1.1's top 8 ps of setup slack at sign-off (+16.6
   to +8.5 ps): the clock leaf of `start_fields` gained the five
   `start_tag` registers, and the path from `start_fields[4]` into the read
@@ -112,11 +220,9 @@ the tables below are those of releases 1.1 and 1.2.
   passed at each top (release 1.1's ECO level in runs 09 and 10, the
   grade's in run 12); no deck ran over the whole die.
 - CI took 1,286 s on the landing of release 1.1, 86 s over its 20-minute
-  aim, and 972 s on the landing of release 1.2, in two streams. With
-  release 1.3's ECO levels (their syntheses, early runs and bench) a local
-  run of `.ci/run` with an empty HOME passed in 1,146 s, with a DRC run on
-  3 of the 15 cores beside it (run 13); the landing will measure it
-  alone.
+  aim, 972 s on the landing of release 1.2, in two streams, and 1,055 s
+  on the landing of commit `5ddd2ce`, with release 1.3's ECO levels
+  (their syntheses, early runs and bench).
 
 ## Surviving mutants
 
