@@ -171,44 +171,57 @@ SIGNOFF_DRAWS           := ithaca_fpa_eco2 ithaca_fpa_1125mhz_eco2
 # 47 through its run at 14 threads and 35 GB at 4 (run 13), and two side by
 # side reached the whole memory and were ended by the out-of-memory killer,
 # at 7 and at 4 threads each. There is no swap. Alone at 14 threads one
-# took 53 minutes, so the five take about 4.5 hours at 12. So the five top-level sign-offs run one
-# after another in the first lane, each on most of the CPUs, in the order
-# below, after release 1.1's tile. The second lane takes the grade's tile,
-# the ECO levels' second DRC draws and the project's checks, which hold far
-# less, on the other CPUs. make runs two jobs at once, and the first
-# lane's jobs wait on each other.
-SIGNOFF_JOBS         := 2
+# took 53 minutes, so the five take about 4.5 hours at 12. So the five
+# top-level sign-offs run one after another in the first lane, each on most
+# of the CPUs, in the order below, after release 1.1's tile. The second
+# lane takes the grade's tile, the ECO levels' second DRC draws and the
+# project's checks, which hold far less, on the other CPUs. Each lane is
+# one loop that runs its jobs in turn, so neither lane can take the
+# other's turn: with make's own job slots both slots once went to the
+# second lane's jobs while the first lane's CPUs stood idle (run 14).
 SIGNOFF_TOP_CPUS     ?= 0-11
 SIGNOFF_TOP_THREADS  ?= 12
 SIGNOFF_SIDE_CPUS    ?= 12-14
 SIGNOFF_SIDE_THREADS ?= 3
 SIGNOFF_TOP_ORDER    := ithaca_fpa_eco2 ithaca_fpa_1125mhz_eco2 ithaca_fpa_eco1 ithaca_fpa_1125mhz ithaca_fpa
 
-SIGNOFF_ORDER := $(addprefix signoff-layout-,$(SIGNOFF_GRADES)) \
-                 $(addprefix signoff-level-,$(SIGNOFF_TILES) $(SIGNOFF_TOP_ORDER)) \
-                 $(addprefix signoff-draw-,$(SIGNOFF_DRAWS)) \
-                 $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade) signoff-checks-$(grade)-eco2)
+SIGNOFF_TOP_LANE  := $(addprefix signoff-level-,fpa_tile $(SIGNOFF_TOP_ORDER))
+SIGNOFF_SIDE_LANE := $(addprefix signoff-level-,fpa_tile_1125mhz) \
+                     $(addprefix signoff-draw-,$(SIGNOFF_DRAWS)) \
+                     $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade) signoff-checks-$(grade)-eco2)
+SIGNOFF_JOBS_ALL  := $(SIGNOFF_TOP_LANE) $(SIGNOFF_SIDE_LANE)
 
-.PHONY: signoff signoff-jobs signoff-layout $(SIGNOFF_ORDER)
+# The grade of each job, whose layout it needs, and the tile whose verdict
+# a top-level sign-off reads
+signoff_grade = $(if $(findstring 1125mhz,$(1)),1125mhz,release)
+signoff_tile  = $(if $(findstring ithaca_fpa,$(1)),$(signoff_tile_$(call signoff_grade,$(1))))
+
+.PHONY: signoff signoff-layouts signoff-lanes signoff-lane-top signoff-lane-side signoff-layout \
+        $(addprefix signoff-layout-,$(SIGNOFF_GRADES)) $(SIGNOFF_JOBS_ALL)
 
 # A sign-off that fails leaves a mark and lets the jobs after it run, so
-# that one run shows every level's verdict. A failed layout stops the jobs
-# that need it. The patched copy is made once before the jobs, because a
-# copy made again empties its folder while other jobs read it.
+# that one run shows every level's verdict. A failed layout marks its
+# grade, whose jobs are then marked failed without running. The patched
+# copy is made once before the jobs, because a copy made again empties its
+# folder while other jobs read it.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory eco-source
-	@failed=0; \
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-jobs || failed=1; \
+	@$(MAKE) --no-print-directory -k -j2 signoff-layouts; \
+	$(MAKE) --no-print-directory -j2 signoff-lanes; \
+	failed=0; \
 	for mark in $$(ls $(SIGNOFF_LOGS) | sed -n 's/\.failed$$//p'); do echo "signoff: $$mark failed"; failed=1; done; \
 	exit $$failed
 
-signoff-jobs: $(SIGNOFF_ORDER)
+signoff-layouts: $(addprefix signoff-layout-,$(SIGNOFF_GRADES))
+signoff-lanes: signoff-lane-top signoff-lane-side
 
 # Layout of one grade, on its own CPUs. Both grades' layouts run at once
 # before any sign-off.
 $(addprefix signoff-layout-,$(SIGNOFF_GRADES)): signoff-layout-%:
-	$(MAKE) --no-print-directory -j1 signoff-layout GRADE=$(patsubst release,,$*) LAYOUT_CPUS=$(SIGNOFF_CPUS_$*)
+	@rm -f $(SIGNOFF_LOGS)/layout-$*.failed; \
+	$(MAKE) --no-print-directory -j1 signoff-layout GRADE=$(patsubst release,,$*) LAYOUT_CPUS=$(SIGNOFF_CPUS_$*) \
+	  || { touch $(SIGNOFF_LOGS)/layout-$*.failed; exit 1; }
 
 signoff-layout: layout
 	$(MAKE) --no-print-directory synth-eco2 eq-eco2
@@ -218,28 +231,30 @@ signoff-layout: layout
 	    { echo "signoff/ithaca_fpa.power.toml differs from the straps of $$level"; exit 1; }; \
 	done
 
-# A tile's sign-off runs before its tops', since their levels check reads
-# its verdict on the same GDS. The first lane is release 1.1's tile and
-# then the tops, each after the one before it.
-signoff-level-fpa_tile:         signoff-layout-release
-signoff-level-fpa_tile_1125mhz: signoff-layout-1125mhz
-$(addprefix signoff-level-,$(signoff_tops_release)): signoff-level-fpa_tile
-$(addprefix signoff-level-,$(signoff_tops_1125mhz)): signoff-level-fpa_tile_1125mhz
-signoff-level-ithaca_fpa_eco2:          | signoff-level-fpa_tile
-signoff-level-ithaca_fpa_1125mhz_eco2:  | signoff-level-ithaca_fpa_eco2
-signoff-level-ithaca_fpa_eco1:          | signoff-level-ithaca_fpa_1125mhz_eco2
-signoff-level-ithaca_fpa_1125mhz:       | signoff-level-ithaca_fpa_eco1
-signoff-level-ithaca_fpa:               | signoff-level-ithaca_fpa_1125mhz
-signoff-draw-ithaca_fpa_eco2:                        signoff-layout-release
-signoff-draw-ithaca_fpa_1125mhz_eco2:                signoff-layout-1125mhz
-signoff-checks-release signoff-checks-release-eco2: signoff-layout-release
-signoff-checks-1125mhz signoff-checks-1125mhz-eco2: signoff-layout-1125mhz
+# Each lane runs its jobs in turn. A top-level sign-off waits for its
+# tile's sign-off to end, since its levels check reads that verdict on
+# the same GDS; release 1.1's tile heads the first lane, and the grade's
+# tile the second.
+signoff-lane-top signoff-lane-side: signoff-lane-%:
+	@for job in $(SIGNOFF_$(if $(findstring top,$*),TOP,SIDE)_LANE); do \
+	  $(MAKE) --no-print-directory -j1 $$job; \
+	done
+
+# $(call signoff_ready,NAME,JOB) marks the job failed and returns 1 if its
+# grade's layout failed, and waits for its tile's sign-off to end
+signoff_ready = grade=$(call signoff_grade,$(1)); tile=$(call signoff_tile,$(1)); \
+  rm -f $(SIGNOFF_LOGS)/$(2).failed $(SIGNOFF_LOGS)/$(2).done; \
+  if [ -f $(SIGNOFF_LOGS)/layout-$$grade.failed ]; then \
+    echo "$(2): not run, the layout of $$grade failed" | tee $(SIGNOFF_LOGS)/$(2).log; \
+    touch $(SIGNOFF_LOGS)/$(2).failed $(SIGNOFF_LOGS)/$(2).done; exit 0; fi; \
+  if [ -n "$$tile" ]; then while [ ! -f $(SIGNOFF_LOGS)/$$tile.done ]; do sleep 20; done; fi
 
 # $(call signoff_job,NAME,OPTIONS,CPUS,THREADS) runs one sign-off into its
-# own folder and log, and marks it when it fails
-signoff_job = rm -f $(SIGNOFF_LOGS)/$(1).failed; \
+# own folder and log, and marks it when it fails and when it ends
+signoff_job = $(call signoff_ready,$(1),$(1)); \
   taskset -c $(3) signoff run signoff/$(2) -j $(4) --out $(SIGNOFF_OUT)/$(1) \
     > $(SIGNOFF_LOGS)/$(1).log 2>&1 || touch $(SIGNOFF_LOGS)/$(1).failed; \
+  touch $(SIGNOFF_LOGS)/$(1).done; \
   echo "$$(tail -1 $(SIGNOFF_LOGS)/$(1).log | cut -c1-200)"
 
 $(addprefix signoff-level-,fpa_tile $(SIGNOFF_TOP_ORDER)): signoff-level-%:
@@ -255,9 +270,11 @@ $(addprefix signoff-draw-,$(SIGNOFF_DRAWS)): signoff-draw-%:
 # The project's checks of each grade's top after the pin stage and of its
 # ECO level, each into a folder of its own
 $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade) signoff-checks-$(grade)-eco2): signoff-checks-%:
-	@grade=$(firstword $(subst -, ,$*)); name=checks-$*; rm -f $(SIGNOFF_LOGS)/$$name.failed; \
+	@grade=$(firstword $(subst -, ,$*)); name=checks-$*; \
+	$(call signoff_ready,$*,$$name); \
 	$(MAKE) --no-print-directory -k -j1 checks GRADE=$${grade#release} $(if $(findstring -eco2,$*),ECO2=1) \
 	  CHECK_CPUS=$(SIGNOFF_SIDE_CPUS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 || touch $(SIGNOFF_LOGS)/$$name.failed; \
+	touch $(SIGNOFF_LOGS)/$$name.done; \
 	echo "$$name: $$([ -f $(SIGNOFF_LOGS)/$$name.failed ] && echo FAIL || echo PASS) ($(SIGNOFF_LOGS)/$$name.log)"
 
 help:
