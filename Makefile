@@ -166,16 +166,22 @@ signoff_tile_1125mhz    := fpa_tile_1125mhz
 signoff_tops_1125mhz    := ithaca_fpa_1125mhz_eco2 ithaca_fpa_1125mhz
 SIGNOFF_TILES           := $(foreach grade,$(SIGNOFF_GRADES),$(signoff_tile_$(grade)))
 SIGNOFF_DRAWS           := ithaca_fpa_eco2 ithaca_fpa_1125mhz_eco2
+# A second draw takes 130 minutes at 3 threads (run 14), so the second
+# lane holds one of them; the grade's runs after make signoff, on all the
+# CPUs (make signoff-draw-ithaca_fpa_1125mhz_eco2 with SIGNOFF_SIDE_CPUS
+# and SIGNOFF_SIDE_THREADS set).
+SIGNOFF_LANE_DRAWS      := ithaca_fpa_eco2
 
 # Two lanes. A top-level sign-off in use held 22 to 32 GB of the machine's
 # 47 through its run at 14 threads and 35 GB at 4 (run 13), and two side by
 # side reached the whole memory and were ended by the out-of-memory killer,
 # at 7 and at 4 threads each. There is no swap. Alone at 14 threads one
-# took 53 minutes, so the five take about 4.5 hours at 12. So the five
+# took 53 minutes, so the five take about 4.5 hours at 12 (53 to 59
+# minutes each in run 14, 13 for release 1.1's tile). So the five
 # top-level sign-offs run one after another in the first lane, each on most
 # of the CPUs, in the order below, after release 1.1's tile. The second
-# lane takes the grade's tile, the ECO levels' second DRC draws and the
-# project's checks, which hold far less, on the other CPUs. Each lane is
+# lane takes the grade's tile, the project's checks and release 1.1's ECO
+# level's second DRC draw, which hold far less, on the other CPUs. Each lane is
 # one loop that runs its jobs in turn, so neither lane can take the
 # other's turn: with make's own job slots both slots once went to the
 # second lane's jobs while the first lane's CPUs stood idle (run 14).
@@ -187,8 +193,9 @@ SIGNOFF_TOP_ORDER    := ithaca_fpa_eco2 ithaca_fpa_1125mhz_eco2 ithaca_fpa_eco1 
 
 SIGNOFF_TOP_LANE  := $(addprefix signoff-level-,fpa_tile $(SIGNOFF_TOP_ORDER))
 SIGNOFF_SIDE_LANE := $(addprefix signoff-level-,fpa_tile_1125mhz) \
-                     $(addprefix signoff-draw-,$(SIGNOFF_DRAWS)) \
-                     $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade) signoff-checks-$(grade)-eco2)
+                     $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade)-eco2) \
+                     $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade)) \
+                     $(addprefix signoff-draw-,$(SIGNOFF_LANE_DRAWS))
 SIGNOFF_JOBS_ALL  := $(SIGNOFF_TOP_LANE) $(SIGNOFF_SIDE_LANE)
 
 # The grade of each job, whose layout it needs, and the tile whose verdict
@@ -197,7 +204,8 @@ signoff_grade = $(if $(findstring 1125mhz,$(1)),1125mhz,release)
 signoff_tile  = $(if $(findstring ithaca_fpa,$(1)),$(signoff_tile_$(call signoff_grade,$(1))))
 
 .PHONY: signoff signoff-layouts signoff-lanes signoff-lane-top signoff-lane-side signoff-layout \
-        $(addprefix signoff-layout-,$(SIGNOFF_GRADES)) $(SIGNOFF_JOBS_ALL)
+        $(addprefix signoff-layout-,$(SIGNOFF_GRADES)) $(SIGNOFF_JOBS_ALL) \
+        $(addprefix signoff-draw-,$(SIGNOFF_DRAWS))
 
 # A sign-off that fails leaves a mark and lets the jobs after it run, so
 # that one run shows every level's verdict. A failed layout marks its
