@@ -198,6 +198,13 @@ SIGNOFF_SIDE_LANE := $(addprefix signoff-level-,fpa_tile_1125mhz) \
                      $(addprefix signoff-draw-,$(SIGNOFF_LANE_DRAWS))
 SIGNOFF_JOBS_ALL  := $(SIGNOFF_TOP_LANE) $(SIGNOFF_SIDE_LANE)
 
+# The done mark that each job leaves when it ends. A job without one did
+# not run to its end, and the run fails: a lane that was stopped once let
+# make signoff end with status 0 (run 14).
+SIGNOFF_MARKS := fpa_tile $(SIGNOFF_TOP_ORDER) fpa_tile_1125mhz \
+                 $(foreach grade,$(SIGNOFF_GRADES),checks-$(grade)-eco2 checks-$(grade)) \
+                 $(addsuffix .seed$(SIGNOFF_SEED),$(SIGNOFF_LANE_DRAWS))
+
 # The grade of each job, whose layout it needs, and the tile whose verdict
 # a top-level sign-off reads
 signoff_grade = $(if $(findstring 1125mhz,$(1)),1125mhz,release)
@@ -215,10 +222,13 @@ signoff_tile  = $(if $(findstring ithaca_fpa,$(1)),$(signoff_tile_$(call signoff
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory eco-source
-	@$(MAKE) --no-print-directory -k -j2 signoff-layouts; \
-	$(MAKE) --no-print-directory -j2 signoff-lanes; \
-	failed=0; \
+	@failed=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-layouts || failed=1; \
+	$(MAKE) --no-print-directory -j2 signoff-lanes || { echo "signoff: a lane stopped"; failed=1; }; \
 	for mark in $$(ls $(SIGNOFF_LOGS) | sed -n 's/\.failed$$//p'); do echo "signoff: $$mark failed"; failed=1; done; \
+	for job in $(SIGNOFF_MARKS); do \
+	  [ -f $(SIGNOFF_LOGS)/$$job.done ] || { echo "signoff: $$job did not run to its end"; failed=1; }; \
+	done; \
 	exit $$failed
 
 signoff-layouts: $(addprefix signoff-layout-,$(SIGNOFF_GRADES))
