@@ -24,7 +24,10 @@ of ``ithaca_fpa`` (release 1.0's top) in run 12 was ended the same way
 and not run again. Rows marked "tags" are the record-tag ECO levels of
 run 13 (build 8): ECO rows give the project's own timing of the ECO
 stage on its own extraction, and the ECO draws no DRC deck of its own, so
-0 there is the router's count.
+0 there is the router's count. Run 14 is the clean run of all seven
+levels, whose second lane was stopped after every sign-off had passed
+("cl" is clean); its DRC column is the sign-off deck's verdict on the
+first draw.
 
 The runs are listed in the following table.
 
@@ -73,4 +76,11 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 13   top tags, sign-off, b8      56555de      +8.5      0          +5.4      n/a       pass   10,560
 13   top 888 tags, ECO (own)     56555de      +18.3     0          +5.5      n/a       0      n/a
 13   top 888 tags, sign-off, b8  56555de      +24.6     0          +8.5      n/a       pass   10,385
+14   tile, sign-off, clean       e5f8311      +30.5     0          +7.9      n/a       pass   5,409
+14   tile 888, sign-off, clean   e5f8311      +33.7     0          +4.3      n/a       pass   5,433
+14   top tags, sign-off, clean   e5f8311      +8.5      0          +5.4      n/a       pass   10,560
+14   top 888 tags, sign-off, cl  e5f8311      +24.6     0          +8.5      n/a       pass   10,385
+14   top ECO, sign-off, clean    e5f8311      +16.6     0          +5.4      n/a       pass   10,545
+14   top 888, sign-off, clean    e5f8311      +24.6     0          +8.5      n/a       pass   10,370
+14   top, sign-off, clean        e5f8311      +16.6     0          +5.4      n/a       pass   10,545
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
