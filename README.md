@@ -96,7 +96,7 @@ figures, first `ithaca_fpa_eco2` (941 ps) and then
 | Mutants and coverage | bars of the sign-off | 96.7% of all and 85% of control mutants; 99.3% of lines, 98.9% of branches | sign-off, run 14 |
 | DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level and on a second draw of 602 (`--seed 2`) | sign-off and second draws, run 14 |
 | Release bars | SIGNOFF PASS | not yet run | |
-| CI | about 20 minutes | 1,055 s on the landing of commit `5ddd2ce` | CI of the landing |
+| CI | about 20 minutes | 1,055 s on the landing of commit `5ddd2ce`, 1,067 s on that of commit `d42a6a4` | CI of each landing |
 
 ### 1.125 GHz grade
 
@@ -236,8 +236,8 @@ another run.
   grade's in run 12); no deck ran over the whole die.
 - CI took 1,286 s on the landing of release 1.1, 86 s over its 20-minute
   aim, 972 s on the landing of release 1.2, in two streams, and 1,055 s
-  on the landing of commit `5ddd2ce`, with release 1.3's ECO levels
-  (their syntheses, early runs and bench).
+  and 1,067 s on the landings of commits `5ddd2ce` and `d42a6a4`, with
+  release 1.3's ECO levels (their syntheses, early runs and bench).
 
 ## Surviving mutants
 
