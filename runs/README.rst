@@ -27,7 +27,8 @@ stage on its own extraction, and the ECO draws no DRC deck of its own, so
 0 there is the router's count. Run 14 is the clean run of all seven
 levels, whose second lane was stopped after every sign-off had passed
 ("cl" is clean); its DRC column is the sign-off deck's verdict on the
-first draw.
+first draw. Run 15 is the clean run of the seven levels in one piece, with
+the same figures as run 14.
 
 The runs are listed in the following table.
 
@@ -83,4 +84,11 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 14   top ECO, sign-off, clean    e5f8311      +16.6     0          +5.4      n/a       pass   10,545
 14   top 888, sign-off, clean    e5f8311      +24.6     0          +8.5      n/a       pass   10,370
 14   top, sign-off, clean        e5f8311      +16.6     0          +5.4      n/a       pass   10,545
+15   tile, sign-off, clean       d42a6a4      +30.5     0          +7.9      n/a       pass   5,409
+15   tile 888, sign-off, clean   d42a6a4      +33.7     0          +4.3      n/a       pass   5,433
+15   top tags, sign-off, clean   d42a6a4      +8.5      0          +5.4      n/a       pass   10,560
+15   top 888 tags, sign-off, cl  d42a6a4      +24.6     0          +8.5      n/a       pass   10,385
+15   top ECO, sign-off, clean    d42a6a4      +16.6     0          +5.4      n/a       pass   10,545
+15   top 888, sign-off, clean    d42a6a4      +24.6     0          +8.5      n/a       pass   10,370
+15   top, sign-off, clean        d42a6a4      +16.6     0          +5.4      n/a       pass   10,545
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

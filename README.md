@@ -28,25 +28,23 @@ Release 1.3, record tags in bits [127:118] of result beat 2, is in
 progress and not yet released. It is a functional ECO on the routed tops
 of release 1.1 and of the 1.125 GHz grade, levels `ithaca_fpa_eco2` and
 `ithaca_fpa_1125mhz_eco2` (specification, section 11; run records
-`runs/13_tags_eco.rst` and `runs/14_release_1_3.rst`). The RTL, model and
-bench changes are patches in `eco/` that make applies to a copy, since
-`rtl/`, `model/`, `tb/` and `tests/cases/` stay as released. Run 14, a
-clean `make signoff` from commit `e5f8311` with an empty build folder,
-gave SIGNOFF PASS at all seven levels, the ECO levels with 30 checks
-passed each and figures equal to run 13's eighth build, and rewrote
-`runs/signoff.csv` byte for byte as committed. Its second lane (second
-DRC draws and project checks) outlasted the first and was stopped, so
-run 14 is not one `make signoff` that passed in one piece. On its build
-folder the second DRC draws of both ECO levels passed, every project
-check of both ECO tops and both pin-stage tops passed, and `make
-handoff ECO2=1` (after `make handoff`, whose release 1.1 LEF it
+`runs/13_tags_eco.rst`, `runs/14_release_1_3.rst` and
+`runs/15_clean_run_1_3.rst`). The RTL, model and bench changes are
+patches in `eco/` that make applies to a copy, since `rtl/`, `model/`,
+`tb/` and `tests/cases/` stay as released. Run 15, one `make signoff`
+from a fresh clone of commit `d42a6a4` with an empty build folder and
+nothing beside it, passed in one piece in 5 hours 8 minutes (exit status
+0, every job's done mark present): SIGNOFF PASS at all seven levels, the
+ECO levels with 30 checks passed each, the second DRC draw of
+`ithaca_fpa_eco2` passed, every project check of both ECO tops and both
+pin-stage tops passed, and `runs/signoff.csv` came out byte for byte as
+committed. Its figures equal run 14's (commit `e5f8311`), which the
+table below gives. On run 14's build, the grade's second draw passed and
+`make handoff ECO2=1` (after `make handoff`, whose release 1.1 LEF it
 compares with) built both ECO levels' views, with every read-back check
 passing, each ECO top's LEF equal to release 1.1's pin for pin, and each
-check failing on its damaged view.
-The figures of the table below come from run 14 (commit `e5f8311`)
-unless the last column names another run. A clean run in one piece with
-the corrected schedule (commit `0cc5edf`), `signoff run --release` at
-both ECO levels and the tag `v1.3` are still to come (open items).
+check failing on its damaged view. `signoff run --release` at both ECO
+levels and the tag `v1.3` are still to come (open items).
 
 Release 1.2 (tag `v1.2`) adds the 1.125 GHz speed grade (888 ps), levels
 `fpa_tile_1125mhz` and `ithaca_fpa_1125mhz`, with release 1.1's RTL,
@@ -77,24 +75,24 @@ figures, first `ithaca_fpa_eco2` (941 ps) and then
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Record tag | beat 2 [127:123] the start command's pass tag, [122:118] the entry | the patched bench passes its 12 runs on the patched RTL and on each ECO level's routed netlist, every beat compared in full; it fails all 12 on release 1.1's untagged netlist | sign-off, run 14; gate-level bench on the old netlist, run 13 |
-| Compute clock, slow corner | 941 ps and 888 ps | setup slack +8.5 ps (start +16.6 ps) and +24.6 ps (start +24.6 ps) | sign-off, run 14 |
-| Hold, fast corner | 8 ps uncertainty | +5.4 ps and +8.5 ps, both as at the start | sign-off, run 14 |
-| Cells added | at most 120 | 85 and 93, each listed in `runs/excerpts/eco_tags_cells_*_run14.txt` | sign-off, run 14 |
-| Cells removed, resized, moved | none | 0, 0, 0 at both levels | sign-off, run 14 |
-| Nets routed again | at most 250 | 154 and 181 | sign-off, run 14 |
-| Frozen tiles, SRAMs, ports, pins, pin order, outline, placement, clock tree | held | 7 of 7 items at both levels; the 20 new registers named as added sinks | sign-off, run 14 |
+| Record tag | beat 2 [127:123] the start command's pass tag, [122:118] the entry | the patched bench passes its 12 runs on the patched RTL and on each ECO level's routed netlist, every beat compared in full; it fails all 12 on release 1.1's untagged netlist | sign-off, runs 14 and 15; gate-level bench on the old netlist, run 13 |
+| Compute clock, slow corner | 941 ps and 888 ps | setup slack +8.5 ps (start +16.6 ps) and +24.6 ps (start +24.6 ps) | sign-off, runs 14 and 15 |
+| Hold, fast corner | 8 ps uncertainty | +5.4 ps and +8.5 ps, both as at the start | sign-off, runs 14 and 15 |
+| Cells added | at most 120 | 85 and 93, each listed in `runs/excerpts/eco_tags_cells_*_run14.txt` | sign-off, runs 14 and 15 |
+| Cells removed, resized, moved | none | 0, 0, 0 at both levels | sign-off, runs 14 and 15 |
+| Nets routed again | at most 250 | 154 and 181 | sign-off, runs 14 and 15 |
+| Frozen tiles, SRAMs, ports, pins, pin order, outline, placement, clock tree | held | 7 of 7 items at both levels; the 20 new registers named as added sinks | sign-off, runs 14 and 15 |
 | Pins and outline as release 1.1 | every pin the same | 513 of 513 pins equal at both levels | `make handoff ECO2=1`, run 14 |
-| Equivalence | ECO netlist against the patched RTL | `equiv` and `rtl` pass at both levels | sign-off, run 14 |
-| Scan | chains of at most 2,000 flops | 8 chains, 12,815 flops with the 20 new ones, longest 1,818; all shift | `make checks ECO2=1`, run 14 |
-| SLVT share | at most 25% | 11.4% and 18.4% | `make checks ECO2=1`, run 14 |
-| Flat timing into the tiles | every path from the root registers | every hop met: worst +154.6 and +107.2 ps setup slow, +31.7 and +34.3 ps hold fast, as at the start | `make checks ECO2=1`, run 14 |
-| Skew through the hierarchy | at most 100 ps | 73.5 and 53.7 ps slow, 57.7 and 42.2 ps fast | `make checks ECO2=1`, run 14 |
-| Static IR drop | 2.25% top | 1.68% and 1.79% (worst rail) | sign-off, run 14 |
-| Power, workload | none | 345.5 mW and 363.5 mW (estimate) | sign-off, run 14 |
-| pass_cycles | unchanged | 6,366 at both levels | sign-off, run 14 |
-| Mutants and coverage | bars of the sign-off | 96.7% of all and 85% of control mutants; 99.3% of lines, 98.9% of branches | sign-off, run 14 |
-| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level and on a second draw of 602 (`--seed 2`) | sign-off and second draws, run 14 |
+| Equivalence | ECO netlist against the patched RTL | `equiv` and `rtl` pass at both levels | sign-off, runs 14 and 15 |
+| Scan | chains of at most 2,000 flops | 8 chains, 12,815 flops with the 20 new ones, longest 1,818; all shift | `make checks ECO2=1`, runs 14 and 15 |
+| SLVT share | at most 25% | 11.4% and 18.4% | `make checks ECO2=1`, runs 14 and 15 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +154.6 and +107.2 ps setup slow, +31.7 and +34.3 ps hold fast, as at the start | `make checks ECO2=1`, runs 14 and 15 |
+| Skew through the hierarchy | at most 100 ps | 73.5 and 53.7 ps slow, 57.7 and 42.2 ps fast | `make checks ECO2=1`, runs 14 and 15 |
+| Static IR drop | 2.25% top | 1.68% and 1.79% (worst rail) | sign-off, runs 14 and 15 |
+| Power, workload | none | 345.5 mW and 363.5 mW (estimate) | sign-off, runs 14 and 15 |
+| pass_cycles | unchanged | 6,366 at both levels | sign-off, runs 14 and 15 |
+| Mutants and coverage | bars of the sign-off | 96.7% of all and 85% of control mutants; 99.3% of lines, 98.9% of branches | sign-off, runs 14 and 15 |
+| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level and on a second draw of 602 (`--seed 2`) | sign-off and second draws, runs 14 and 15 |
 | Release bars | SIGNOFF PASS | not yet run | |
 | CI | about 20 minutes | 1,055 s on the landing of commit `5ddd2ce`, 1,067 s on that of commit `d42a6a4` | CI of each landing |
 
@@ -163,19 +161,19 @@ another run.
 
 ## Open items
 
-- Release 1.3 is not yet made. Run 14, the clean `make signoff` of the
-  seven levels, gave SIGNOFF PASS at every level, but its second lane
-  (the grade's tile, two second DRC draws of about 125 minutes each at 3
-  threads, and the project checks) would have ended more than an hour
-  after the first, and was stopped at 09:15 when the first lane had
-  ended; the grade's second draw, the project checks and the ECO levels'
-  hand-off then ran outside it on the same build folder. `make signoff`
-  ended with status 0 despite the stopped lane; it now fails on any job
-  that leaves no done mark (commit `0cc5edf`), and the grade's ECO draw
-  runs after it (commit `e1b829a`), which by run 14's times makes the
-  whole run about 5 hours. That clean run, `signoff run --release` at
-  both ECO levels (about 51 minutes each, alone) and the tag are still
-  to come.
+- Release 1.3 is not yet made. Run 15, the clean `make signoff` of the
+  seven levels from commit `d42a6a4`, passed in one piece in 5 hours 8
+  minutes, but `signoff run --release` at both ECO levels (about 51
+  minutes each, alone), the hand-off views from run 15's build folder
+  (they passed on run 14's), the release notes and the tag are still to
+  come. Run 14 (commit `e5f8311`) was not one run in one piece: its
+  second lane was stopped, and `make signoff` ended with status 0
+  despite it; commits `e1b829a` and `0cc5edf` fixed the schedule and the
+  status, and run 15 is the first run with both.
+- `make handoff ECO2=1` compares each ECO top's LEF with release 1.1's,
+  which only `make handoff` (without `GRADE` or `ECO2`) builds; on a
+  fresh build folder it fails until that has run, since make does not
+  build the reference itself.
 - The ECO costs release 1.1's top 8 ps of setup slack at sign-off (+16.6
   to +8.5 ps): the clock leaf of `start_fields` gained the five
   `start_tag` registers, and the path from `start_fields[4]` into the read
