@@ -116,8 +116,11 @@ the clock period, which run 14's excerpt left out.
 The grade's second DRC draw (``make
 signoff-draw-ithaca_fpa_1125mhz_eco2 SIGNOFF_SIDE_CPUS=0-14
 SIGNOFF_SIDE_THREADS=14``) started on the same build folder at 15:16,
-when ``make signoff`` had ended. It was still running when this record
-was written.
+when ``make signoff`` had ended, and passed at 15:51 after 35 minutes
+(2,110 s; its drc check 2,106 s): no rule broken on its 602 windows, with
+check lines equal to run 14's second draw of this level. Beside nothing
+else, at 14 threads, a draw takes about a quarter of its time at 3
+threads (117 to 135 minutes).
 
 5. Not done
 ===========

@@ -38,9 +38,9 @@ nothing beside it, passed in one piece in 5 hours 8 minutes (exit status
 ECO levels with 30 checks passed each, the second DRC draw of
 `ithaca_fpa_eco2` passed, every project check of both ECO tops and both
 pin-stage tops passed, and `runs/signoff.csv` came out byte for byte as
-committed. Its figures equal run 14's (commit `e5f8311`), which the
-table below gives. On run 14's build, the grade's second draw passed and
-`make handoff ECO2=1` (after `make handoff`, whose release 1.1 LEF it
+committed; the grade's second draw, run after it on the same build,
+passed too. Its figures equal run 14's (commit `e5f8311`), which the
+table below gives. On run 14's build, `make handoff ECO2=1` (after `make handoff`, whose release 1.1 LEF it
 compares with) built both ECO levels' views, with every read-back check
 passing, each ECO top's LEF equal to release 1.1's pin for pin, and each
 check failing on its damaged view. `signoff run --release` at both ECO
