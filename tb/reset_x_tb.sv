@@ -182,8 +182,9 @@ module reset_x_tb;
   // ==========================================================================
 
   // Until the bench's own update crosses, the holding register is zero after
-  // rst_n, or takes the shadow of an update that was pending at the start.
-  // Without rst_n it keeps its value, since a ring reset starts no copy.
+  // rst_n. With rst_n alone it may take the shadow of an update that was
+  // pending at the start. Without rst_n it keeps its value, since a ring
+  // reset starts no copy.
   bit ring_update_sent;
 
   always @(posedge clk) begin
@@ -194,7 +195,8 @@ module reset_x_tb;
     if (!ring_update_sent) begin
       if (checking && clk_high_edges <= 2 && holding !== '0)
         fault($sformatf("holding register %h in reset", holding));
-      else if (checking && holding !== '0 && !(request_start === 1'b1 && holding === shadow_start))
+      else if (checking && holding !== '0 &&
+               !(reset_mode != "both" && request_start === 1'b1 && holding === shadow_start))
         fault($sformatf("holding register %h after rst_n, shadow %h", holding, shadow_start));
       else if (holding_kept && holding !== holding_start &&
                !(request_start === 1'b1 && holding === shadow_start))
@@ -465,6 +467,9 @@ module reset_x_tb;
         fork
           begin
             repeat (clk_reset_cycles) @(posedge clk);
+            // With both resets, rst_n is released no earlier than ring_rst_n
+            if (ring_reset)
+              wait (ring_rst_n === 1'b1);
             #0.2;
             rst_n = 1'b1;
             if (test == "pass")
