@@ -13,18 +13,18 @@ diff -ru a/rtl/host_interface.sv b/rtl/host_interface.sv
    output logic [79:0]  start_ring,
    input  logic         start_take
  );
-@@ -154,6 +155,7 @@
+@@ -158,6 +159,7 @@
        start_first  <= beat_data[23:16];
        start_count  <= beat_data[29:24];
        start_fields <= beat_data[42:32];
 +      start_tag    <= beat_data[52:48];
-       start_ring   <= ring_holding;
+       start_ring   <= beat_ring;
      end
    end
 diff -ru a/rtl/ithaca_fpa.sv b/rtl/ithaca_fpa.sv
 --- a/rtl/ithaca_fpa.sv
 +++ b/rtl/ithaca_fpa.sv
-@@ -114,6 +114,7 @@
+@@ -120,6 +120,7 @@
    logic [7:0]   start_first;
    logic [5:0]   start_count;
    logic [10:0]  start_fields;
@@ -32,7 +32,7 @@ diff -ru a/rtl/ithaca_fpa.sv b/rtl/ithaca_fpa.sv
    logic [79:0]  start_ring;
    logic         start_take;
  
-@@ -139,6 +140,7 @@
+@@ -145,6 +146,7 @@
      .start_first  (start_first),
      .start_count  (start_count),
      .start_fields (start_fields),
@@ -40,7 +40,7 @@ diff -ru a/rtl/ithaca_fpa.sv b/rtl/ithaca_fpa.sv
      .start_ring   (start_ring),
      .start_take   (start_take)
    );
-@@ -239,6 +241,7 @@
+@@ -245,6 +247,7 @@
    logic         field_waiting;
    logic         drain_start;
    logic [5:0]   drain_count;
@@ -48,7 +48,7 @@ diff -ru a/rtl/ithaca_fpa.sv b/rtl/ithaca_fpa.sv
    logic         root_drain;
    logic [2:0]   bus_op;
    logic [3:0]   bus_tile;
-@@ -260,6 +263,7 @@
+@@ -266,6 +269,7 @@
      .start_first     (start_first),
      .start_count     (start_count),
      .start_fields    (start_fields),
@@ -56,7 +56,7 @@ diff -ru a/rtl/ithaca_fpa.sv b/rtl/ithaca_fpa.sv
      .start_ring      (start_ring),
      .start_take      (start_take),
      .read_list       (pass_list),
-@@ -284,6 +288,7 @@
+@@ -290,6 +294,7 @@
      .field_waiting   (field_waiting),
      .drain_start     (drain_start),
      .drain_count     (drain_count),
@@ -64,7 +64,7 @@ diff -ru a/rtl/ithaca_fpa.sv b/rtl/ithaca_fpa.sv
      .bus_op          (bus_op),
      .bus_tile        (bus_tile),
      .bus_slot        (bus_slot),
-@@ -439,6 +444,7 @@
+@@ -445,6 +450,7 @@
      .rst          (rst),
      .drain_start  (drain_start),
      .drain_count  (drain_count),

@@ -169,10 +169,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set ring_registers [all_registers -clock ring_clk]
 set clk_registers  [all_registers -clock clk]
 
-# The shadow register and the request reach clk through two-flop
-# synchronizers, and the shadow is held until the acknowledge returns. The
-# bound of one clk period keeps the shadow settled before the holding
-# register copies it, and there is no hold check across the crossing.
+# The request and the name of the latest shadow reach clk through two-flop
+# synchronizers, and the shadow that the synchronized name gives is not
+# written for 8 or more ring_clk cycles. The bound of one clk period keeps
+# the shadows settled before the holding register copies one, and there is
+# no hold check across the crossing.
 set_max_delay -ignore_clock_latency $clk_period -from $ring_registers -to $clk_registers
 set_false_path -hold -from $ring_registers -to $clk_registers
 

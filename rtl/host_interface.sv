@@ -53,6 +53,7 @@ module host_interface (
   logic         beat_valid;
   logic [255:0] beat_data;
   logic         beat_last;
+  logic [79:0]  beat_ring;
   logic         beat_taken;
   logic         start_header;
   logic         start_pending_next;
@@ -68,10 +69,13 @@ module host_interface (
       beat_valid <= 1'b0;
   end
 
+  // The holding register is copied with each beat, so that a start command
+  // that waits in the pin registers keeps the values of its acceptance
   always_ff @(posedge clk) begin
     if (wr_ready) begin
       beat_data <= wr_data;
       beat_last <= wr_last;
+      beat_ring <= ring_holding;
     end
   end
 
@@ -147,14 +151,14 @@ module host_interface (
       start_valid <= start_pending_next;
   end
 
-  // The ring values are taken with the command so that a held start keeps them
+  // The ring values go with the command so that a held start keeps them
   always_ff @(posedge clk) begin
     if (start_header) begin
       start_list   <= beat_data[8];
       start_first  <= beat_data[23:16];
       start_count  <= beat_data[29:24];
       start_fields <= beat_data[42:32];
-      start_ring   <= ring_holding;
+      start_ring   <= beat_ring;
     end
   end
 

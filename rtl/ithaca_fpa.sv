@@ -70,7 +70,9 @@ module ithaca_fpa #(
   // Ring
   // ==========================================================================
 
-  logic [79:0] ring_shadow;
+  logic [79:0] ring_shadow_a;
+  logic [79:0] ring_shadow_b;
+  logic        ring_latest;
   logic        ring_request;
   logic        ring_acknowledge;
   logic [79:0] ring_values;
@@ -82,7 +84,9 @@ module ithaca_fpa #(
     .ring_shift  (ring_shift),
     .ring_update (ring_update),
     .ring_out    (ring_out),
-    .shadow      (ring_shadow),
+    .shadow_a    (ring_shadow_a),
+    .shadow_b    (ring_shadow_b),
+    .latest      (ring_latest),
     .request     (ring_request),
     .acknowledge (ring_acknowledge)
   );
@@ -91,7 +95,9 @@ module ithaca_fpa #(
     .clk         (clk),
     .rst         (rst),
     .request     (ring_request),
-    .shadow      (ring_shadow),
+    .latest      (ring_latest),
+    .shadow_a    (ring_shadow_a),
+    .shadow_b    (ring_shadow_b),
     .acknowledge (ring_acknowledge),
     .holding     (ring_values)
   );

@@ -9,15 +9,22 @@ module ring_segment (
   input  logic        ring_shift,
   input  logic        ring_update,
   output logic        ring_out,
-  output logic [79:0] shadow,
+  output logic [79:0] shadow_a,
+  output logic [79:0] shadow_b,
+  output logic        latest,
   output logic        request,
   input  logic        acknowledge
 );
 
   logic [127:0] segment;
+  logic [79:0]  shadow;
   logic         acknowledge_synced;
   logic         busy;
+  logic         waiting;
+  logic [2:0]   since_take;
   logic         take_update;
+  logic [1:0]   reset_delayed;
+  logic         merge;
 
   // Shift segment
   always_ff @(posedge ring_clk) begin
@@ -35,14 +42,57 @@ module ring_segment (
     .data_out (acknowledge_synced)
   );
 
-  // An update is ignored until the previous one has completed its handshake
-  assign busy        = request || acknowledge_synced;
-  assign take_update = ring_update && !busy && !ring_rst;
-
-  // The shadow keeps its value through a ring reset so a copy under way is not torn
+  // Ring cycles since the last update taken, up to 7
   always_ff @(posedge ring_clk) begin
-    if (take_update)
-      shadow <= segment[79:0];
+    if (ring_rst)
+      since_take <= 3'd7;
+    else if (take_update)
+      since_take <= 3'd0;
+    else if (since_take != 3'd7)
+      since_take <= since_take + 3'd1;
+  end
+
+  // An update is taken once the previous one has completed its handshake.
+  // While a request waits unacknowledged, as it does while the clk side is
+  // in reset, an update 8 or more cycles after the last one taken is taken
+  // as well, and the request stays up.
+  assign busy        = request || acknowledge_synced;
+  assign waiting     = request && !acknowledge_synced && (since_take == 3'd7);
+  assign take_update = ring_update && (!busy || waiting) && !ring_rst;
+
+  // Two shadows, written in turn. latest names the one written last, and
+  // the clk side copies the one that its synchronized copy of latest names,
+  // so that no update writes the shadow that the clk side may be copying,
+  // even while it leaves its reset.
+  assign shadow = latest ? shadow_b : shadow_a;
+
+  // Ring reset edges, for the merge
+  always_ff @(posedge ring_clk) begin
+    reset_delayed <= {reset_delayed[0], ring_rst};
+  end
+
+  // From the third edge of a ring reset the current values move to shadow a.
+  // The request fell at the first edge, so the clk side copies neither
+  // shadow by then.
+  assign merge = ring_rst && reset_delayed[1];
+
+  always_ff @(posedge ring_clk) begin
+    if (merge)
+      shadow_a <= shadow;
+    else if (take_update && latest)
+      shadow_a <= segment[79:0];
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (take_update && !latest)
+      shadow_b <= segment[79:0];
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (merge)
+      latest <= 1'b0;
+    else if (take_update)
+      latest <= !latest;
   end
 
   always_ff @(posedge ring_clk) begin

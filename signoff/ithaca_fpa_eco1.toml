@@ -112,13 +112,18 @@ reason = "ring update request into the clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_ring_segment.latest"]
+reason = "ring shadow that holds the latest update, into the clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_ring_holding.request_seen"]
 reason = "acknowledge back into the ring domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_segment.shadow"]
-reason = "shadow register held stable from the request until the acknowledge returns"
+from   = ["u_ring_segment.shadow_a", "u_ring_segment.shadow_b"]
+reason = "two shadows written in turn; the clk side copies the one that the synchronized latest names, which no update writes for 8 or more ring_clk cycles"
 
 # ----------------------------------------------------------------------------
 # Scan
