@@ -1,0 +1,621 @@
+// ============================================================================
+// ring_values_tb.sv   Ring values of queued starts and reset-time updates
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ring_values_tb;
+
+  localparam int  TILES         = 12;
+  localparam int  CHAINS        = TILES * 4 + 8;
+  localparam int  ENTRIES       = 2 * TILES;
+  localparam int  PARTICLES     = 1024;
+  localparam int  LIST_ENTRIES  = 256;
+  localparam real CLK_HALF      = 0.4705;
+  localparam real RING_HALF     = 10.0;
+  localparam int  BEAT_LIMIT    = 200;
+  localparam int  PASS_LIMIT    = 40000;
+  localparam int  CROSS_CYCLES  = 50;
+  localparam int  HOLD_EDGE     = 14;
+  localparam int  RELEASE_DELAY = 30;
+  localparam int  IDLE_LOW      = 10;
+  localparam int  IDLE_HIGH     = 30;
+  localparam int  SHORT_FIELDS  = 64;
+
+  // Ring segments A and B, which differ in system time and eps2
+  localparam logic [127:0] RING_A = {48'd0, 8'h3a, 8'hec, 32'h4000_0000, 32'h38d1_b717};
+  localparam logic [127:0] RING_B = {48'd0, 8'h3a, 8'hec, 32'h4000_1000, 32'h38a7_c5ac};
+
+  logic              clk;
+  logic              rst_n;
+  logic              wr_valid;
+  logic [255:0]      wr_data;
+  logic              wr_last;
+  logic              wr_ready;
+  logic              res_valid;
+  logic [127:0]      res_data;
+  logic              res_last;
+  logic              res_ready;
+  logic              ring_clk;
+  logic              ring_rst_n;
+  logic              ring_in;
+  logic              ring_shift;
+  logic              ring_update;
+  logic              ring_out;
+  logic              scan_en;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  string       test;
+  string       case_path;
+  int unsigned seed;
+  int          faults;
+  bit          finished;
+
+  ithaca_fpa #(
+    .TILES (TILES)
+  ) u_dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wr_valid    (wr_valid),
+    .wr_data     (wr_data),
+    .wr_last     (wr_last),
+    .wr_ready    (wr_ready),
+    .res_valid   (res_valid),
+    .res_data    (res_data),
+    .res_last    (res_last),
+    .res_ready   (res_ready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_shift  (ring_shift),
+    .ring_update (ring_update),
+    .ring_out    (ring_out),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_HALF) clk = ~clk;
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.1;
+    forever #(RING_HALF) ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Faults and finish
+  // ==========================================================================
+
+  task automatic fault(input string text);
+    faults++;
+    if (faults <= 20)
+      $display("FAULT %0.3f ns %s", $realtime, text);
+  endtask
+
+  task automatic finish_case();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("ring_values_tb: %s ended at %0.3f us", test, $realtime / 1000.0);
+    if (faults == 0)
+      $display("RING VALUES PASS %s", test);
+    else
+      $display("RING VALUES FAIL %s: %0d faults", test, faults);
+    $finish;
+  endtask
+
+  // Watchdog
+  real watchdog_ns;
+
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fault($sformatf("watchdog: %s not ended after %0.1f us", test, watchdog_ns / 1000.0));
+    finish_case();
+  end
+
+  function automatic string ring_text(input logic [79:0] value);
+    return $sformatf("(P %h Et %h T %h eps2 %h)", value[79:72], value[71:64], value[63:32], value[31:0]);
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  int unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  // clk_edge counts every rising edge of clk. release_edge is 0 at the
+  // first edge that samples rst_n high and -1 while rst_n is low.
+  int          clk_edge;
+  int          release_edge;
+  int          release_clk_edge;
+  int          ring_edge;
+  int          accepted_edge;
+  int          takes;
+  int          take_edge    [0:7];
+  logic [79:0] take_ring    [0:7];
+  logic [79:0] take_holding [0:7];
+  int          result_beats;
+  int          passes_ended;
+  bit          ready_watch;
+  int          ready_high;
+  int          ready_first_high;
+
+  always @(posedge clk) begin
+    clk_edge++;
+    if (rst_n !== 1'b1) begin
+      release_edge = -1;
+    end else begin
+      release_edge++;
+      if (release_edge == 0)
+        release_clk_edge = clk_edge;
+    end
+
+    // Accepted write beats
+    if (wr_valid === 1'b1 && wr_ready === 1'b1)
+      accepted_edge = clk_edge;
+
+    // wr_ready while a start waits, up to the second pass start
+    if (ready_watch && takes < 2 && wr_ready !== 1'b0) begin
+      if (ready_high == 0)
+        ready_first_high = clk_edge;
+      ready_high++;
+    end
+
+    // Ring values that the sequencer takes
+    if (u_dut.start_take === 1'b1) begin
+      if (takes < 8) begin
+        take_edge[takes]    = clk_edge;
+        take_ring[takes]    = u_dut.start_ring;
+        take_holding[takes] = u_dut.u_ring_holding.holding;
+      end
+      takes++;
+    end
+
+    // Result stream
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      result_beats++;
+      if (res_last === 1'b1)
+        passes_ended++;
+    end
+  end
+
+  always @(posedge ring_clk)
+    ring_edge++;
+
+  // Holding register from edge HOLD_EDGE after rst_n up to the start
+  bit          holding_watch;
+  logic [79:0] holding_expect;
+  int          holding_checked;
+  int          holding_wrong;
+  int          holding_first_edge;
+  logic [79:0] holding_first_value;
+
+  always @(posedge clk) begin
+    #0.1;
+    if (holding_watch && release_edge >= HOLD_EDGE) begin
+      holding_checked++;
+      if (u_dut.u_ring_holding.holding !== holding_expect) begin
+        if (holding_wrong == 0) begin
+          holding_first_edge  = release_edge;
+          holding_first_value = u_dut.u_ring_holding.holding;
+        end
+        holding_wrong++;
+      end
+    end
+  end
+
+  task automatic wait_passes(input int count, input string name);
+    int waited;
+    waited = 0;
+    while (passes_ended < count && waited < PASS_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.2;
+    if (passes_ended < count)
+      fault($sformatf("%s: %0d of %0d passes ended in %0d cycles", name, passes_ended, count, PASS_LIMIT));
+  endtask
+
+  // ==========================================================================
+  // Particle data
+  // ==========================================================================
+
+  logic [511:0] rows   [0:PARTICLES-1];
+  logic [63:0]  list_a [0:LIST_ENTRIES-1];
+  logic [63:0]  list_b [0:LIST_ENTRIES-1];
+
+  // The workload case supplies finite rows and entries
+  task automatic load_data();
+    $readmemh({case_path, "/rows.hex"}, rows);
+    $readmemh({case_path, "/list_a.hex"}, list_a);
+    $readmemh({case_path, "/list_b.hex"}, list_b);
+    if ($isunknown(rows[PARTICLES - 1]) || $isunknown(list_a[LIST_ENTRIES - 1]) ||
+        $isunknown(list_b[LIST_ENTRIES - 1]))
+      fault({"rows or lists not read from ", case_path});
+  endtask
+
+  // ==========================================================================
+  // Write beats
+  // ==========================================================================
+
+  int beat_edge;
+
+  // Beat offered 0.2 ns after an edge, accepting edge in beat_edge
+  task automatic send(input logic [255:0] data, input logic last);
+    int waited;
+    bit taken;
+
+    wr_valid = 1'b1;
+    wr_data  = data;
+    wr_last  = last;
+    waited   = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      taken = (wr_ready === 1'b1);
+    end while (!taken && waited < BEAT_LIMIT);
+    #0.2;
+    wr_valid  = 1'b0;
+    wr_data   = '0;
+    wr_last   = 1'b0;
+    beat_edge = taken ? accepted_edge : -1;
+    if (!taken)
+      fault($sformatf("write beat %h not taken in %0d cycles", data[63:0], BEAT_LIMIT));
+  endtask
+
+  function automatic logic [255:0] start_beat(input bit list, input int first, input int count,
+                                              input int fields);
+    logic [255:0] beat;
+    beat        = '0;
+    beat[7:0]   = 8'h03;
+    beat[8]     = list;
+    beat[23:16] = 8'(first);
+    beat[29:24] = 6'(count);
+    beat[42:32] = 11'(fields);
+    return beat;
+  endfunction
+
+  task automatic write_rows();
+    logic [255:0] beat;
+
+    beat      = '0;
+    beat[7:0] = 8'h01;
+    send(beat, 1'b0);
+    for (int i = 0; i < PARTICLES; i++) begin
+      send(rows[i][255:0], 1'b0);
+      send(rows[i][511:256], i == PARTICLES - 1);
+    end
+  endtask
+
+  task automatic write_list(input bit list);
+    logic [255:0] beat;
+
+    beat      = '0;
+    beat[7:0] = 8'h02;
+    beat[8]   = list;
+    send(beat, 1'b0);
+    for (int i = 0; i < LIST_ENTRIES; i++)
+      send({192'd0, list ? list_b[i] : list_a[i]}, i == LIST_ENTRIES - 1);
+  endtask
+
+  // ==========================================================================
+  // Ring load and update
+  // ==========================================================================
+
+  int  update_edge;
+  real update_time;
+  bit  update_in_reset;
+
+  // Called 1 ns after a ring_clk edge. Bit 0 enters first, and the update
+  // is sampled at the edge after the last shift.
+  task automatic ring_load(input logic [127:0] value);
+    for (int i = 0; i < 128; i++) begin
+      ring_shift = 1'b1;
+      ring_in    = value[i];
+      @(posedge ring_clk);
+      #1.0;
+    end
+    ring_shift = 1'b0;
+    ring_in    = 1'b0;
+    if (u_dut.u_ring_segment.segment !== value)
+      fault($sformatf("segment %h after the shifts, expected %h", u_dut.u_ring_segment.segment, value));
+
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    update_time     = $realtime;
+    update_in_reset = (rst_n === 1'b0);
+    #1.0;
+    ring_update = 1'b0;
+    update_edge = ring_edge;
+  endtask
+
+  // ==========================================================================
+  // Power-up
+  // ==========================================================================
+
+  // Both resets, ring values crossed, rows and both lists written
+  task automatic power_up(input logic [127:0] value);
+    rst_n       = 1'b0;
+    ring_rst_n  = 1'b0;
+    wr_valid    = 1'b0;
+    wr_data     = '0;
+    wr_last     = 1'b0;
+    res_ready   = 1'b1;
+    ring_in     = 1'b0;
+    ring_shift  = 1'b0;
+    ring_update = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+
+    // rst_n ends after ring_rst_n
+    repeat (6) @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+
+    fork
+      begin
+        wait (release_edge == 2);
+        #0.2;
+        write_rows();
+        write_list(1'b0);
+        write_list(1'b1);
+      end
+      begin
+        repeat (3) @(posedge ring_clk);
+        #1.0;
+        ring_load(value);
+      end
+    join
+
+    repeat (CROSS_CYCLES) @(posedge clk);
+    #0.1;
+    if (u_dut.u_ring_holding.holding !== value[79:0])
+      fault($sformatf("holding register %s after power-up, expected %s",
+                      ring_text(u_dut.u_ring_holding.holding), ring_text(value[79:0])));
+  endtask
+
+  // ==========================================================================
+  // Case queued_start
+  // ==========================================================================
+
+  // Three starts, the third accepted behind a waiting one, then B crosses
+  // while the first pass runs. Every pass uses A.
+  task automatic queued_start();
+    string       names [0:2];
+    int          edges [0:2];
+    logic [79:0] value_a;
+    logic [79:0] value_b;
+
+    names   = '{"X", "Y", "Z"};
+    value_a = RING_A[79:0];
+    value_b = RING_B[79:0];
+    power_up(RING_A);
+    repeat (20) @(posedge clk);
+    #0.2;
+
+    // Starts X, Y and Z back to back
+    takes        = 0;
+    result_beats = 0;
+    passes_ended = 0;
+    ready_high   = 0;
+    send(start_beat(1'b0, 0, ENTRIES, PARTICLES), 1'b1);
+    edges[0] = beat_edge;
+    send(start_beat(1'b1, 0, ENTRIES, 16), 1'b1);
+    edges[1] = beat_edge;
+    send(start_beat(1'b0, 100, ENTRIES, 16), 1'b1);
+    edges[2]    = beat_edge;
+    ready_watch = 1'b1;
+
+    // wr_ready pattern around the starts
+    if (edges[1] != edges[0] + 1)
+      fault($sformatf("Y accepted at edge k+%0d, expected k+1 (k = %0d)", edges[1] - edges[0], edges[0]));
+    if (edges[2] != edges[0] + 3)
+      fault($sformatf("Z accepted at edge k+%0d, expected k+3 with wr_ready low at k+2 (k = %0d)",
+                      edges[2] - edges[0], edges[0]));
+
+    // Values B shifted in and updated while X runs
+    @(posedge ring_clk);
+    #1.0;
+    ring_load(RING_B);
+    $display("ring_values_tb: B update sampled %0.3f us after Z", (update_time - (edges[2] - 0.5) * 2.0 * CLK_HALF) / 1000.0);
+    if (takes != 1 || passes_ended != 0)
+      fault($sformatf("B update sampled after %0d pass starts and %0d pass ends, expected X running alone",
+                      takes, passes_ended));
+
+    wait_passes(3, "queued_start");
+    ready_watch = 1'b0;
+
+    // wr_ready low from k+4 to the start of Y
+    if (ready_high != 0)
+      fault($sformatf("wr_ready high at %0d edges while Z waits, first at edge k+%0d",
+                      ready_high, ready_first_high - edges[0]));
+
+    // Ring values of each pass
+    if (takes != 3) begin
+      fault($sformatf("%0d pass starts, expected 3", takes));
+    end else begin
+      $display("ring_values_tb: X, Y and Z start at edges k+%0d, k+%0d and k+%0d (k = %0d)",
+               take_edge[0] - edges[0], take_edge[1] - edges[0], take_edge[2] - edges[0], edges[0]);
+      if (take_holding[1] !== value_b)
+        fault($sformatf("holding register %s when Y starts, expected B %s crossed during X",
+                        ring_text(take_holding[1]), ring_text(value_b)));
+      for (int i = 0; i < 3; i++) begin
+        if (take_ring[i] !== value_a)
+          fault($sformatf("pass %s takes ring values %s%s, expected A %s", names[i],
+                          ring_text(take_ring[i]), take_ring[i] === value_b ? " (B)" : "",
+                          ring_text(value_a)));
+      end
+    end
+    if (result_beats != 3 * 3 * ENTRIES)
+      fault($sformatf("%0d result beats, expected %0d", result_beats, 3 * 3 * ENTRIES));
+  endtask
+
+  // ==========================================================================
+  // Case reset_updates
+  // ==========================================================================
+
+  // V1 and then V2 updated while rst_n is low, idle ring cycles apart. The
+  // first pass after rst_n uses V2.
+  task automatic reset_update_round(input int round, input int idle);
+    logic [127:0] value_1;
+    logic [127:0] value_2;
+    int           first_update;
+    int           low_edge;
+    int           start_edge;
+    string        name;
+
+    name    = $sformatf("round %0d, N %0d", round, idle);
+    value_1 = {48'd0, 8'h3a, 8'hec, 32'h4000_2000 + 32'(round), 32'h38d1_b717};
+    value_2 = {48'd0, 8'h3a, 8'hec, 32'h4000_3000 + 32'(round), 32'h3851_b717};
+
+    // rst_n low
+    @(posedge clk);
+    #0.2;
+    rst_n    = 1'b0;
+    low_edge = clk_edge;
+
+    // V1, N idle ring cycles, V2
+    @(posedge ring_clk);
+    #1.0;
+    ring_load(value_1);
+    first_update = update_edge;
+    if (!update_in_reset)
+      fault($sformatf("%s: V1 update sampled with rst_n high", name));
+    repeat (idle) @(posedge ring_clk);
+    #1.0;
+    ring_load(value_2);
+    if (!update_in_reset)
+      fault($sformatf("%s: V2 update sampled with rst_n high", name));
+    if (update_edge - first_update != idle + 129 || update_edge - first_update < 139 ||
+        update_edge - first_update > 159)
+      fault($sformatf("%s: V2 update %0d ring cycles after V1, expected %0d", name,
+                      update_edge - first_update, idle + 129));
+
+    // rst_n high
+    repeat (RELEASE_DELAY) @(posedge clk);
+    #0.2;
+    rst_n           = 1'b1;
+    holding_expect  = value_2[79:0];
+    holding_checked = 0;
+    holding_wrong   = 0;
+    holding_watch   = 1'b1;
+    $display("ring_values_tb: %s, rst_n low for %0d clk cycles", name, clk_edge - low_edge);
+
+    // Rows again, then one start
+    wait (release_edge == 2);
+    #0.2;
+    write_rows();
+    takes        = 0;
+    result_beats = 0;
+    passes_ended = 0;
+    send(start_beat(1'b0, 0, ENTRIES, SHORT_FIELDS), 1'b1);
+    start_edge    = beat_edge - release_clk_edge;
+    holding_watch = 1'b0;
+    if (start_edge <= HOLD_EDGE)
+      fault($sformatf("%s: start accepted at edge %0d after rst_n, expected after edge %0d", name,
+                      start_edge, HOLD_EDGE));
+    wait_passes(1, name);
+
+    // Holding register and the ring values of the pass
+    if (holding_checked == 0)
+      fault($sformatf("%s: holding register not checked", name));
+    else if (holding_wrong != 0)
+      fault($sformatf("%s: holding register %s at edge %0d after rst_n, expected V2 %s (%0d of %0d edges differ)",
+                      name, ring_text(holding_first_value), holding_first_edge, ring_text(value_2[79:0]),
+                      holding_wrong, holding_checked));
+    if (takes != 1)
+      fault($sformatf("%s: %0d pass starts, expected 1", name, takes));
+    else if (take_ring[0] !== value_2[79:0])
+      fault($sformatf("%s: pass takes ring values %s%s, expected V2 %s", name, ring_text(take_ring[0]),
+                      take_ring[0] === value_1[79:0] ? " (V1)" : "", ring_text(value_2[79:0])));
+    if (result_beats != 3 * ENTRIES)
+      fault($sformatf("%s: %0d result beats, expected %0d", name, result_beats, 3 * ENTRIES));
+  endtask
+
+  task automatic reset_updates();
+    int idle;
+    int rounds [$];
+
+    // +ring_idle=N runs one round, otherwise 10, 20, 30 and one drawn
+    if ($value$plusargs("ring_idle=%d", idle)) begin
+      if (idle < IDLE_LOW || idle > IDLE_HIGH)
+        fault($sformatf("ring_idle %0d outside %0d to %0d", idle, IDLE_LOW, IDLE_HIGH));
+      rounds.push_back(idle);
+    end else begin
+      rounds.push_back(10);
+      rounds.push_back(20);
+      rounds.push_back(30);
+      rounds.push_back(IDLE_LOW + int'(random32() % (IDLE_HIGH - IDLE_LOW + 1)));
+    end
+    watchdog_ns = 20000.0 + 20000.0 * rounds.size();
+
+    power_up(RING_A);
+    foreach (rounds[i])
+      reset_update_round(i, rounds[i]);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    faults           = 0;
+    finished         = 1'b0;
+    watchdog_ns      = 0.0;
+    clk_edge         = 0;
+    release_edge     = -1;
+    release_clk_edge = 0;
+    ring_edge        = 0;
+    accepted_edge    = -1;
+    takes            = 0;
+    result_beats     = 0;
+    passes_ended     = 0;
+    ready_watch      = 1'b0;
+    holding_watch    = 1'b0;
+    if (!$value$plusargs("test=%s", test))
+      test = "queued_start";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("cases=%s", case_path))
+      case_path = "tests/cases/workload";
+    random_state = seed ^ 32'h9e37_79b9;
+    if (random_state == 0)
+      random_state = 1;
+    load_data();
+
+    if (test == "queued_start") begin
+      watchdog_ns = 60000.0;
+      queued_start();
+    end else if (test == "reset_updates") begin
+      reset_updates();
+    end else begin
+      fault({"unknown test ", test});
+    end
+    finish_case();
+  end
+
+endmodule
