@@ -38,11 +38,11 @@ check_def      = $(firstword $(wildcard $(BUILD)/$(1)/final.def $(BUILD)/$(1)/4_
 check_spef     = $(firstword $(wildcard $(BUILD)/$(1)/final.spef \
                    $(BUILD)/$(1)/orfs/results/asap7/$(call check_design,$(1))/base/6_final.spef))
 
-.PHONY: checks check-scan check-scan-tile check-scan-top check-reset-x check-reset-random check-vt \
-        check-relays check-skew check-flat-timing check-netlists
+.PHONY: checks check-scan check-scan-tile check-scan-top check-reset-x check-reset-random check-ring-values \
+        check-vt check-relays check-skew check-flat-timing check-netlists
 
-checks: check-scan check-reset-x check-reset-random check-vt check-relays check-skew check-flat-timing \
-        check-floorplan check-floorplan-damaged
+checks: check-scan check-reset-x check-reset-random check-ring-values check-vt check-relays check-skew \
+        check-flat-timing check-floorplan check-floorplan-damaged
 
 # ----------------------------------------------------------------------------
 # Libraries and cell models
@@ -161,6 +161,25 @@ check-reset-random: $(if $(CHECK_ECO2),eco-source)
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "RESET RANDOM PASS"; else echo "RESET RANDOM FAIL"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Ring values of waiting start commands and of updates during rst_n
+# ----------------------------------------------------------------------------
+
+RING_VALUES_CASES := queued_start reset_updates
+
+check-ring-values: $(if $(CHECK_ECO2),eco-source)
+	@mkdir -p $(CHECK_DIR)/ring_values
+	@status=0; for test in $(RING_VALUES_CASES); do \
+	  log=$(CHECK_LOGS)/ring_values/$$test.log; \
+	  ( cd $(CHECK_BENCH) && $(CHECK_PIN) $(CHECK_SIM) --top ring_values_tb --seed $(SIM_SEED) --threads $(CHECK_THREADS) \
+	    +test=$$test $(TOP_RTL) $(wildcard tb/models/*.sv) $(CURDIR)/tests/bench/ring_values_tb.sv ) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "RING VALUES PASS $$test" $$log; then \
+	    echo "ring_values $$test: PASS"; \
+	  else \
+	    grep -h "FAULT\|RING VALUES\|ERROR" $$log | head -5; echo "ring_values $$test: FAIL"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # SLVT share and relay hops
