@@ -30,8 +30,8 @@ CI_ECO2_SRC     := build/eco2
 # The top's function run is the longest step, so it runs, followed by the
 # record-tag ECO level's bench, beside a stream of all the other steps, one
 # after another.
-CI_STEPS := ci-function-top ci-function-eco2 ci-function-tile ci-layout ci-placed ci-equivalence ci-early \
-            ci-floorplan
+CI_STEPS := ci-function-top ci-function-eco2 ci-ring-values ci-function-tile ci-layout ci-placed ci-equivalence \
+            ci-early ci-floorplan
 
 # Time added by the record-tag ECO levels, from their steps measured alone:
 # to the tile's stream about 200 s, that is synthesis of the patched top at
@@ -65,7 +65,7 @@ ci:
 	@rm -f $(CI_DIR)/*.time $(CI_DIR)/*.failed
 	@$(MAKE) --no-print-directory eco-source ECO2_SRC=$(CI_ECO2_SRC)
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory -j2 $(CI_DIR)/ci-function-eco2.time $(CI_DIR)/ci-floorplan.time || status=1; \
+	$(MAKE) --no-print-directory -j2 $(CI_DIR)/ci-ring-values.time $(CI_DIR)/ci-floorplan.time || status=1; \
 	for step in $(CI_STEPS); do cat $(CI_DIR)/$$step.time 2>/dev/null; done > $(CI_DIR)/times.txt; \
 	printf '%-16s %6d s\n' total $$(( $$(date +%s) - start )) >> $(CI_DIR)/times.txt; \
 	cat $(CI_DIR)/times.txt; \
@@ -87,6 +87,7 @@ $(CI_DIR)/%.time: FORCE
 
 # Order of the top's stream
 $(CI_DIR)/ci-function-eco2.time: $(CI_DIR)/ci-function-top.time
+$(CI_DIR)/ci-ring-values.time:   $(CI_DIR)/ci-function-eco2.time
 
 # Order of the tile's stream
 $(CI_DIR)/ci-layout.time:      $(CI_DIR)/ci-function-tile.time
@@ -124,6 +125,11 @@ CI_ECO2_FUNCTION = lock,design,bench
 
 ci-function-eco2: eco-source
 	@$(call ci_signoff,$(CI_ECO2_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_eco2,--only $(CI_ECO2_FUNCTION),$(CI_THREADS_TOP))
+
+# The directed ring-value bench on the RTL and on the record-tag copy
+ci-ring-values: eco-source
+	@$(MAKE) --no-print-directory check-ring-values CHECK_DIR=$(BUILD)/checks-ci
+	@$(MAKE) --no-print-directory check-ring-values ECO2=1 CHECK_DIR=$(BUILD)/checks-ci_eco2
 
 # ----------------------------------------------------------------------------
 # Early runs
