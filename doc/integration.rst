@@ -252,8 +252,8 @@ estimates.
 
 Both clocks enter on the bottom edge on M5. ``clk`` drives one tree that
 is balanced to the tiles' clock pins with their own insertion delay.
-``ring_clk`` clocks only the ring's shift segment, its shadow register and
-the ring side of the update handshake. The two clocks are asynchronous,
+``ring_clk`` clocks only the ring's shift segment, its two shadow
+registers and the ring side of the update handshake. The two clocks are asynchronous,
 and the chip must not time paths between them. The clock figures are
 given in the following table, as the arrival at the block's registers
 from the clock pin.
@@ -273,8 +273,9 @@ port budgets of section 8 count from the mean arrival at the registers,
 so the chip's clock to the reduction node's registers must be balanced
 against the block's insertion delay above.
 
-The ring clock must not run faster than 50 MHz in functional use. An update
-crosses to ``clk`` by a four-phase request and acknowledge through
+The ring clock must not run faster than 50 MHz in functional use, and
+``clk`` must run at a period of 10 ns or less while the ring is updated. An
+update crosses to ``clk`` by a four-phase request and acknowledge through
 two-flop synchronizers, and the interface document (Ithaca-FPA interface,
 section 4.1) gives when a start command sees it.
 
@@ -288,16 +289,20 @@ when the ports accept the first transfer are given in the interface
 document (Ithaca-FPA interface, section 6). The hook-up is given in the
 following table.
 
-==============  ===============  ====================  ==============================
-Reset           Domain           Minimum length        Timing at the pin
-==============  ===============  ====================  ==============================
-``rst_n``       ``clk``          8 ``clk`` cycles      reaches its synchronizer
-                                                       within 941 ps, no hold check
-``ring_rst_n``  ``ring_clk``     4 ``ring_clk``        reaches its synchronizer
-                                 cycles                within 20 ns, no hold check
-==============  ===============  ====================  ==============================
+==============  ===============  ========================  ==============================
+Reset           Domain           Minimum length            Timing at the pin
+==============  ===============  ========================  ==============================
+``rst_n``       ``clk``          8 ``clk`` cycles, and     reaches its synchronizer
+                                 released no earlier than  within 941 ps, no hold check
+                                 ``ring_rst_n`` when both
+                                 are applied
+``ring_rst_n``  ``ring_clk``     4 ``ring_clk`` cycles     reaches its synchronizer
+                                                           within 20 ns, no hold check
+==============  ===============  ========================  ==============================
 
-Either reset may be applied alone. ``rst_n`` keeps the memory contents and
+At power-up both resets are applied, and the order above leaves the
+holding register of the ring values at zero. Either reset may be applied
+alone. ``rst_n`` keeps the memory contents and
 the ring domain, and ``ring_rst_n`` keeps the ``clk`` domain.
 
 8. Port budgets

@@ -42,8 +42,9 @@ Port                Dir   Width  Function
 ==================  ====  =====  ============================================
 
 A transfer on either stream takes place at a rising edge of ``clk`` at
-which valid and ready are both high. The block's outputs change only after
-rising edges of their clock. ``scan_en`` is low in functional use.
+which valid and ready are both high. While ``wr_ready`` is low the host may
+change or withdraw its beat. The block's outputs change only after rising
+edges of their clock. ``scan_en`` is low in functional use.
 
 2. Write stream
 ===============
@@ -84,7 +85,8 @@ Half    Layout
 Low     [63:0] X, [127:64] Y, [191:128] Z (position), [223:192] mass
         (FP32), [255:224] particle time
 High    [31:0] vx, [63:32] vy, [95:64] vz (FP32), [127:96] ax, [159:128]
-        ay, [191:160] az (FP32), [253:192] jerk, [255:254] reserved
+        ay, [191:160] az (FP32), [253:192] jerk, [255:254] reserved,
+        ignored
 ======  ===================================================================
 
 The low half is held in the host interface until the high half arrives,
@@ -103,7 +105,7 @@ following table.
 Bits       Field
 =========  ================================================================
 [9:0]      particle index
-[15:10]    reserved
+[15:10]    reserved, ignored
 [47:16]    cutoff radius (FP32)
 [55:48]    acceleration and potential scale exponent S (signed)
 [63:56]    jerk scale exponent Sj (signed)
@@ -142,7 +144,8 @@ Beat    Contents
 ======  ==================================================================
 
 A host that waits for ``res_last`` before its next start command never
-waits on the block.
+waits for that command, and no beat is accepted at the second edge after
+it.
 
 3.1 Record tag
 --------------
@@ -186,20 +189,25 @@ Bits         Field
 [63:32]      system time T
 [71:64]      time-scale exponent Et (signed)
 [79:72]      position-scale exponent P (signed)
-[127:80]     reserved
+[127:80]     reserved, ignored
 ===========  =============================================================
 
 At a rising edge with ``ring_update`` high the segment, as it stood before
-any shift at that edge, is copied into the shadow register, and the
-shadow crosses to ``clk``. The ``clk`` side copies it into the holding
-register, which the next pass start applies. After ``rst_n`` the holding
-register is zero until the next update crosses. An update sampled while
-``rst_n`` is low waits on the ring side and crosses once ``rst_n`` has
-ended, with the shadow as it was sampled, whatever the length of the
-reset.
+any shift at that edge, is copied into a shadow register, and the values
+cross to ``clk``. The ``clk`` side copies them into the holding register,
+and a start command takes the holding register as it stands at the edge
+that accepts the command. After ``rst_n`` the holding register is zero
+until the next update crosses. An update that is still crossing when
+``rst_n`` alone is sampled low may cross again once ``rst_n`` has ended.
+Updates sampled while ``rst_n`` is low are taken by the rules of section
+4.1, whatever the length of the reset, and the last one taken crosses once
+``rst_n`` has ended, with the values as they were sampled.
 
 4.1 Order against start commands and other updates
 --------------------------------------------------
+
+These rules hold with ``clk`` at a period of 10 ns or less. The outcomes
+are given in the following table.
 
 ========================================  =================================
 Case                                      Outcome
@@ -225,21 +233,27 @@ the following table.
 ===========================================  ==============================
 Case                                         Outcome
 ===========================================  ==============================
-Row write to a row that the running pass     the pass reads either the old
-has not read yet                             or the new row, never a mix
-Row write to a row already read              the pass is not affected
+Row write during a pass                      each read of a row gives
+                                             either the old or the new
+                                             row, never a mix, and no read
+                                             gives an older row than an
+                                             earlier read of the same row.
+                                             A read already made is not
+                                             affected
+Row or list write accepted before a start    its pass reads the new value
+command
 List write to the list of a running or       each entry is read as either
 waiting pass                                 the old or the new value
 Start command while a pass runs              the START beat is accepted and
-                                             copies the holding register.
+                                             copies the holding register as
+                                             it stands at the acceptance.
                                              It waits until the running
                                              pass's field phase and tile
                                              pipelines have ended.
-                                             ``wr_ready`` is low from the
-                                             cycle after its acceptance
-                                             while it waits, so at most
-                                             one more beat is accepted
-                                             behind it
+                                             ``wr_ready`` is low while it
+                                             waits, apart from one edge, so
+                                             at most one more beat is
+                                             accepted behind it
 Row or list writes during a pass             accepted; each costs one stall
                                              cycle
 ``res_ready`` low                            results wait in the hub; the
@@ -307,14 +321,17 @@ Item                ``ring_rst_n``
 Minimum length      4 ``ring_clk`` cycles low
 Clears              the shift segment, ``ring_out`` and the ring side of
                     the handshake
-Keeps               the shadow register, the whole ``clk`` domain; an
-                    update already crossing completes with the shadow as
-                    it was, and the reset starts no copy
+Keeps               the values in the shadow registers, the whole ``clk``
+                    domain; an update already crossing completes with the
+                    values as they were, and the reset starts no copy
 Ports in reset      ``ring_shift`` and ``ring_update`` are ignored from the
-                    second edge after ``ring_rst_n`` is sampled low
-First transfer      ``ring_shift`` and ``ring_update`` are obeyed from
-                    edge 2
+                    second edge after ``ring_rst_n`` is sampled low, and
+                    obeyed at the two edges before it
+First transfer      ``ring_shift`` and ``ring_update`` are ignored at
+                    edges 0 and 1 and obeyed from edge 2
 Record tags         not touched
 ==================  ======================================================
 
-Both resets together clear both domains. Memory contents are not reset.
+Both resets together clear both domains. When both are applied, as at
+power-up, ``rst_n`` is released no earlier than ``ring_rst_n``, and the
+holding register is then zero. Memory contents are not reset.

@@ -171,7 +171,8 @@ stages. It is frozen by the stall.
 
 For an active particle i in a slot and a field particle j, with predicted
 positions Xi, Xj, predicted velocities vi, vj (pair), the field mass m
-(pair), the slot's cutoff radius h (pair) and the softening eps2 (pair):
+(pair), the slot's cutoff radius h = fp32_to_pair of the entry's cutoff
+radius and the softening eps2 = fp32_to_pair of the ring's eps2:
 
 ==========  =============================================================
 Step        Definition
@@ -246,11 +247,12 @@ COUNT        COUNT + 1
 NN           j, when r2 is below every r2 counted before in the pass
 ===========  ============================================================
 
-The overflow flag of the slot is set when a conversion saturates or a sum
-overflows as a signed integer. POT holds the sum of m/r, and the host
-applies the sign. A slot that counts no pair reports zero sums, COUNT 0
-and NN 0. The order of the field particles is 0 to n - 1, so of two equal
-nearest distances the lower index is reported.
+The overflow flag of the slot is set when a ``to_fixed`` conversion of the
+table above saturates or a sum overflows as a signed integer. POT holds
+the sum of m/r, and the host applies the sign. A slot that counts no pair
+reports zero sums, COUNT 0 and NN 0. The order of the field particles is
+0 to n - 1, so of two equal nearest distances the lower index is
+reported.
 
 5. Pass
 =======
@@ -259,8 +261,9 @@ A start command names a list, its first entry, the entry count c and the
 field count n. Entry counts are clamped to 1 ... 2 * TILES and field counts
 to 1 ... 1,024. A pass has three phases.
 
-1. Gather. The sequencer copies the holding register of the ring values
-   into the pass registers and sends them to every tile. It reads entries
+1. Gather. The sequencer copies the start command's ring values, the
+   holding register as it stood at the command's acceptance, into the
+   pass registers and sends them to every tile. It reads entries
    0 to c - 1 of the list (from the first entry, modulo 256) and their
    rows, predicts each particle and loads it into its slot. Every slot
    that no entry names is loaded with a cutoff radius of zero. The gather
@@ -414,13 +417,28 @@ bits are unknown from power-up until the first reset.
 ``clk`` (941 ps) drives one tree from the bottom edge below the inner
 corner, balanced to the tiles' clock pins with their insertion delay.
 Skew through the hierarchy is at most 100 ps. ``ring_clk`` (20 ns,
-asynchronous) clocks only the ring's shift segment, its shadow register
-and the ring side of the handshake.
+asynchronous) clocks only the ring's shift segment, its two shadow
+registers and the ring side of the handshake.
 
-The shadow crosses to ``clk`` by a four-phase request and acknowledge
-through two-flop synchronizers. The ``clk`` side copies the shadow into
-the holding register as soon as the synchronized request rises and then
-acknowledges. The holding register is applied at the next pass start.
+Updates are written into the two shadows in turn, and a pointer names the
+one written last. An update crosses to ``clk`` by a four-phase request and
+acknowledge through two-flop synchronizers, and the pointer has a
+synchronizer of its own. The ``clk`` side copies the shadow that its
+synchronized pointer names into the holding register when the
+synchronized request rises, when the pointer changes while the request is
+up, and at the first edge after ``rst_n`` while a request waits, and then
+acknowledges. The acknowledge stays low while ``rst_n`` is low, so the
+request stays up, and an update 8 or more ``ring_clk`` cycles after the
+last one is still taken, into the other shadow. An update never writes
+the shadow that the synchronized pointer names, so no copy is torn, also
+at the edge where the ``clk`` side leaves its reset. A ring reset clears
+the request at its first edge and moves the current values into the first
+shadow from its third edge, when the ``clk`` side no longer sees the
+request.
+
+The host interface copies the holding register with every beat that it
+accepts, and a start command applies that copy, so a start command that
+waits in the pin registers keeps the values of its acceptance.
 
 Each reset is synchronized in its own domain and acts synchronously.
 ``rst_n`` reaches the tiles as ``bc_rst`` through the broadcast tree. What
