@@ -32,7 +32,8 @@ ECO_LEVEL     := $(if $(GRADE),$(TOP_LEVEL)_pins,ithaca_fpa_eco1)
 ECO_VARIANT   := $(if $(GRADE),pins,eco1)
 
 # The record-tag ECO of each grade's top is a level of its own, made from
-# the level after the pin stage
+# the level after the pin stage. It is run by hand and is no part of make
+# signoff or CI (README, open items).
 ECO2_LEVEL    := $(TOP_LEVEL)_eco2
 
 ifeq ($(CLK_PERIOD_PS),)
@@ -115,8 +116,7 @@ include tools/tools.mk
 -include tools/eco.mk
 
 LAYOUT_TARGETS := floorplan-tile place-tile cts-tile route-tile eco-tile final-tile abstract-tile \
-                  floorplan-top place-top cts-top route-top eco-top final-top eco-pins-top \
-                  eco-tags-top
+                  floorplan-top place-top cts-top route-top eco-top final-top eco-pins-top
 
 ifeq ($(wildcard tools/layout.mk),)
 .PHONY: $(LAYOUT_TARGETS)
@@ -147,9 +147,8 @@ layout: synth-tile synth-top
 # and the project's own checks. The layouts of release 1.1 and of each
 # speed grade run side by side, each on its own CPUs and at the thread
 # counts of a build of one grade alone, so that both repeat exactly. Each
-# layout ends with the pin stage and the record-tag ECO, and the ECO level's
-# netlist and proof come with it. The bump feed points follow the top's
-# straps, which both ECO stages keep. By default each run records its
+# layout ends with the pin stage. The bump feed points follow the top's
+# straps, which the pin stage keeps. By default each run records its
 # figures in runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release
 # bars instead, which compare the figures with that record.
 SIGNOFF_OUT     := $(BUILD)/signoff
@@ -161,27 +160,27 @@ SIGNOFF_CPUS_release ?= 0-7
 SIGNOFF_CPUS_1125mhz ?= 7-14
 
 signoff_tile_release    := fpa_tile
-signoff_tops_release    := ithaca_fpa_eco2 ithaca_fpa_eco1 ithaca_fpa
+signoff_tops_release    := ithaca_fpa_eco1 ithaca_fpa
 signoff_tile_1125mhz    := fpa_tile_1125mhz
-signoff_tops_1125mhz    := ithaca_fpa_1125mhz_eco2 ithaca_fpa_1125mhz
+signoff_tops_1125mhz    := ithaca_fpa_1125mhz
 SIGNOFF_TILES           := $(foreach grade,$(SIGNOFF_GRADES),$(signoff_tile_$(grade)))
-SIGNOFF_DRAWS           := ithaca_fpa_eco2 ithaca_fpa_1125mhz_eco2
+SIGNOFF_DRAWS           := ithaca_fpa_eco1 ithaca_fpa_1125mhz
 # A second draw takes 130 minutes at 3 threads (run 14), so the second
 # lane holds one of them; the grade's runs after make signoff, on all the
-# CPUs (make signoff-draw-ithaca_fpa_1125mhz_eco2 with SIGNOFF_SIDE_CPUS
-# and SIGNOFF_SIDE_THREADS set).
-SIGNOFF_LANE_DRAWS      := ithaca_fpa_eco2
+# CPUs (make signoff-draw-ithaca_fpa_1125mhz with SIGNOFF_SIDE_CPUS and
+# SIGNOFF_SIDE_THREADS set).
+SIGNOFF_LANE_DRAWS      := ithaca_fpa_eco1
 
 # Two lanes. A top-level sign-off in use held 22 to 32 GB of the machine's
 # 47 through its run at 14 threads and 35 GB at 4 (run 13), and two side by
 # side reached the whole memory and were ended by the out-of-memory killer,
 # at 7 and at 4 threads each. There is no swap. Alone at 14 threads one
-# took 53 minutes, so the five take about 4.5 hours at 12 (53 to 59
-# minutes each in run 14, 13 for release 1.1's tile). So the five
-# top-level sign-offs run one after another in the first lane, each on most
-# of the CPUs, in the order below, after release 1.1's tile. The second
-# lane takes the grade's tile, the project's checks and release 1.1's ECO
-# level's second DRC draw, which hold far less, on the other CPUs. Each lane is
+# took 53 minutes, and at 12 each took 48 to 62 minutes in run 15 (15 for
+# release 1.1's tile). So the three top-level sign-offs run one after
+# another in the first lane, each on most of the CPUs, in the order below,
+# after release 1.1's tile. The second lane takes the grade's tile, the
+# project's checks and release 1.1's top's second DRC draw, which hold far
+# less, on the other CPUs. Each lane is
 # one loop that runs its jobs in turn, so neither lane can take the
 # other's turn: with make's own job slots both slots once went to the
 # second lane's jobs while the first lane's CPUs stood idle (run 14).
@@ -189,11 +188,10 @@ SIGNOFF_TOP_CPUS     ?= 0-11
 SIGNOFF_TOP_THREADS  ?= 12
 SIGNOFF_SIDE_CPUS    ?= 12-14
 SIGNOFF_SIDE_THREADS ?= 3
-SIGNOFF_TOP_ORDER    := ithaca_fpa_eco2 ithaca_fpa_1125mhz_eco2 ithaca_fpa_eco1 ithaca_fpa_1125mhz ithaca_fpa
+SIGNOFF_TOP_ORDER    := ithaca_fpa_eco1 ithaca_fpa_1125mhz ithaca_fpa
 
 SIGNOFF_TOP_LANE  := $(addprefix signoff-level-,fpa_tile $(SIGNOFF_TOP_ORDER))
 SIGNOFF_SIDE_LANE := $(addprefix signoff-level-,fpa_tile_1125mhz) \
-                     $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade)-eco2) \
                      $(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade)) \
                      $(addprefix signoff-draw-,$(SIGNOFF_LANE_DRAWS))
 SIGNOFF_JOBS_ALL  := $(SIGNOFF_TOP_LANE) $(SIGNOFF_SIDE_LANE)
@@ -202,7 +200,7 @@ SIGNOFF_JOBS_ALL  := $(SIGNOFF_TOP_LANE) $(SIGNOFF_SIDE_LANE)
 # not run to its end, and the run fails: a lane that was stopped once let
 # make signoff end with status 0 (run 14).
 SIGNOFF_MARKS := fpa_tile $(SIGNOFF_TOP_ORDER) fpa_tile_1125mhz \
-                 $(foreach grade,$(SIGNOFF_GRADES),checks-$(grade)-eco2 checks-$(grade)) \
+                 $(foreach grade,$(SIGNOFF_GRADES),checks-$(grade)) \
                  $(addsuffix .seed$(SIGNOFF_SEED),$(SIGNOFF_LANE_DRAWS))
 
 # The grade of each job, whose layout it needs, and the tile whose verdict
@@ -216,12 +214,9 @@ signoff_tile  = $(if $(findstring ithaca_fpa,$(1)),$(signoff_tile_$(call signoff
 
 # A sign-off that fails leaves a mark and lets the jobs after it run, so
 # that one run shows every level's verdict. A failed layout marks its
-# grade, whose jobs are then marked failed without running. The patched
-# copy is made once before the jobs, because a copy made again empties its
-# folder while other jobs read it.
+# grade, whose jobs are then marked failed without running.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(MAKE) --no-print-directory eco-source
 	@failed=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-layouts || failed=1; \
 	$(MAKE) --no-print-directory -j2 signoff-lanes || { echo "signoff: a lane stopped"; failed=1; }; \
@@ -242,8 +237,7 @@ $(addprefix signoff-layout-,$(SIGNOFF_GRADES)): signoff-layout-%:
 	  || { touch $(SIGNOFF_LOGS)/layout-$*.failed; exit 1; }
 
 signoff-layout: layout
-	$(MAKE) --no-print-directory synth-eco2 eq-eco2
-	@for level in $(ECO_LEVEL) $(ECO2_LEVEL) $(if $(GRADE),,ithaca_fpa); do \
+	@for level in $(ECO_LEVEL) $(if $(GRADE),,ithaca_fpa); do \
 	  python3 flow/bumps.py $(BUILD)/$$level/final.def --out $(BUILD)/$$level/power.toml || exit 1; \
 	  cmp -s $(BUILD)/$$level/power.toml signoff/ithaca_fpa.power.toml || \
 	    { echo "signoff/ithaca_fpa.power.toml differs from the straps of $$level"; exit 1; }; \
@@ -285,12 +279,12 @@ signoff-level-fpa_tile_1125mhz: signoff-level-%:
 $(addprefix signoff-draw-,$(SIGNOFF_DRAWS)): signoff-draw-%:
 	@$(call signoff_job,$*.seed$(SIGNOFF_SEED),$*.toml --only drc --seed $(SIGNOFF_SEED),$(SIGNOFF_SIDE_CPUS),$(SIGNOFF_SIDE_THREADS))
 
-# The project's checks of each grade's top after the pin stage and of its
-# ECO level, each into a folder of its own
-$(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade) signoff-checks-$(grade)-eco2): signoff-checks-%:
+# The project's checks of each grade's top after the pin stage, each into a
+# folder of its own
+$(foreach grade,$(SIGNOFF_GRADES),signoff-checks-$(grade)): signoff-checks-%:
 	@grade=$(firstword $(subst -, ,$*)); name=checks-$*; \
 	$(call signoff_ready,$*,$$name); \
-	$(MAKE) --no-print-directory -k -j1 checks GRADE=$${grade#release} $(if $(findstring -eco2,$*),ECO2=1) \
+	$(MAKE) --no-print-directory -k -j1 checks GRADE=$${grade#release} \
 	  CHECK_CPUS=$(SIGNOFF_SIDE_CPUS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 || touch $(SIGNOFF_LOGS)/$$name.failed; \
 	touch $(SIGNOFF_LOGS)/$$name.done; \
 	echo "$$name: $$([ -f $(SIGNOFF_LOGS)/$$name.failed ] && echo FAIL || echo PASS) ($(SIGNOFF_LOGS)/$$name.log)"
@@ -314,10 +308,10 @@ help:
 	  place-tile     "placement of fpa_tile" \
 	  floorplan-top  "floorplan of ithaca_fpa" \
 	  place-top      "placement of ithaca_fpa" \
-	  layout         "both levels from synthesis to GDS, tile first, then the top's pin stage and record-tag ECO (GRADE=1125mhz for the grade)" \
+	  layout         "both levels from synthesis to GDS, tile first, then the top's pin stage (GRADE=1125mhz for the grade)" \
 	  eco-pins-top   "the top's metal-only pin ECO on its final database, into $(BUILD)/ithaca_fpa_eco1" \
-	  eco-tags-top   "the record-tag ECO on the routed top after the pin stage, into $(BUILD)/$(ECO2_LEVEL)" \
-	  signoff        "layout of every grade, the sign-off of all seven levels, the ECO levels' second DRC draws and the project checks" \
+	  eco-tags-top   "the record-tag ECO on the routed top after the pin stage, into $(BUILD)/$(ECO2_LEVEL), run by hand" \
+	  signoff        "layout of every grade, the sign-off of the five levels, release 1.1's top's second DRC draw and the project checks" \
 	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing, floorplan and notch (GRADE=1125mhz for the grade, ECO2=1 for its ECO level)" \
 	  handoff        "hand-off views of both levels into $(BUILD)/handoff (GRADE=1125mhz: handoff_1125mhz, ECO2=1: handoff..._eco2), their read-back checks, and those on damaged views" \
 	  handoff-check  "read-back checks of the hand-off views" \
