@@ -16,31 +16,15 @@ CI_GRADE             := 1125mhz
 CI_GRADE_TILE_CONFIG ?= signoff/fpa_tile_$(CI_GRADE).toml
 CI_GRADE_TOP_CONFIG  ?= signoff/ithaca_fpa_$(CI_GRADE).toml
 
-CI_ECO2_CONFIG       ?= signoff/ithaca_fpa_eco2.toml
-CI_GRADE_ECO2_CONFIG ?= signoff/ithaca_fpa_$(CI_GRADE)_eco2.toml
-
-# The ECO levels' design files name the patched copy in build/eco2, so CI
-# makes it there whatever its own build folder
-CI_ECO2_SRC     := build/eco2
-
 # ----------------------------------------------------------------------------
 # Streams
 # ----------------------------------------------------------------------------
 
 # The top's function run is the longest step, so it runs, followed by the
-# record-tag ECO level's bench, beside a stream of all the other steps, one
+# directed ring-value bench, beside a stream of all the other steps, one
 # after another.
-CI_STEPS := ci-function-top ci-function-eco2 ci-ring-values ci-function-tile ci-layout ci-placed ci-equivalence \
-            ci-early ci-floorplan
-
-# Time added by the record-tag ECO levels, from their steps measured alone:
-# to the tile's stream about 200 s, that is synthesis of the patched top at
-# both periods (97 s together on 4 threads) and two more early runs (167 to
-# 180 s each on one thread, as a pair), which share the stream's four
-# threads with the other five; to the top's stream the ECO level's bench
-# (85 s on 4 threads, 76 s on 6). The landing of release 1.2 took 972 s,
-# so CI should end within about 1,170 s even where its tile stream was the
-# longer.
+CI_STEPS := ci-function-top ci-ring-values ci-function-tile ci-layout ci-placed ci-equivalence ci-early \
+            ci-floorplan
 
 # The top's mutant check waits on a chain of runs and proofs, so it gains
 # little from more threads (1,119 s at 7, 1,051 s at 11). The tile's
@@ -51,19 +35,15 @@ CI_THREADS_TILE ?= 4
 CI_PASS = BUILD=$(BUILD) LAYOUT_BUILD=$(CI_LAYOUT_BUILD) \
           THREADS=$(CI_THREADS_TILE) LAYOUT_THREADS=$(CI_THREADS_TILE) \
           CI_TILE_CONFIG=$(CI_TILE_CONFIG) CI_TOP_CONFIG=$(CI_TOP_CONFIG) CI_ECO_CONFIG=$(CI_ECO_CONFIG) \
-          CI_GRADE_TILE_CONFIG=$(CI_GRADE_TILE_CONFIG) CI_GRADE_TOP_CONFIG=$(CI_GRADE_TOP_CONFIG) \
-          CI_ECO2_CONFIG=$(CI_ECO2_CONFIG) CI_GRADE_ECO2_CONFIG=$(CI_GRADE_ECO2_CONFIG) ECO2_SRC=$(CI_ECO2_SRC)
+          CI_GRADE_TILE_CONFIG=$(CI_GRADE_TILE_CONFIG) CI_GRADE_TOP_CONFIG=$(CI_GRADE_TOP_CONFIG)
 
 .PHONY: ci $(CI_STEPS)
 
 # Both streams end in one make, so a failed step starts nothing more and
-# the step running in the other stream is waited for and recorded. The
-# patched copy is made before the streams, which both read it, because a
-# copy made again empties its folder first.
+# the step running in the other stream is waited for and recorded.
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.time $(CI_DIR)/*.failed
-	@$(MAKE) --no-print-directory eco-source ECO2_SRC=$(CI_ECO2_SRC)
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -j2 $(CI_DIR)/ci-ring-values.time $(CI_DIR)/ci-floorplan.time || status=1; \
 	for step in $(CI_STEPS); do cat $(CI_DIR)/$$step.time 2>/dev/null; done > $(CI_DIR)/times.txt; \
@@ -86,8 +66,7 @@ $(CI_DIR)/%.time: FORCE
 	printf '%-16s %6d s\n' $* $$(( $$(date +%s) - begin )) > $@
 
 # Order of the top's stream
-$(CI_DIR)/ci-function-eco2.time: $(CI_DIR)/ci-function-top.time
-$(CI_DIR)/ci-ring-values.time:   $(CI_DIR)/ci-function-eco2.time
+$(CI_DIR)/ci-ring-values.time: $(CI_DIR)/ci-function-top.time
 
 # Order of the tile's stream
 $(CI_DIR)/ci-layout.time:      $(CI_DIR)/ci-function-tile.time
@@ -119,17 +98,9 @@ ci-function-tile:
 ci-function-top:
 	@$(call ci_signoff,$(CI_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa,--only $(CI_FUNCTION),$(CI_THREADS_TOP))
 
-# The record-tag ECO level's patched bench on its patched RTL, without
-# coverage and mutants
-CI_ECO2_FUNCTION = lock,design,bench
-
-ci-function-eco2: eco-source
-	@$(call ci_signoff,$(CI_ECO2_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_eco2,--only $(CI_ECO2_FUNCTION),$(CI_THREADS_TOP))
-
-# The directed ring-value bench on the RTL and on the record-tag copy
-ci-ring-values: eco-source
+# The directed ring-value bench on the RTL
+ci-ring-values:
 	@$(MAKE) --no-print-directory check-ring-values CHECK_DIR=$(BUILD)/checks-ci
-	@$(MAKE) --no-print-directory check-ring-values ECO2=1 CHECK_DIR=$(BUILD)/checks-ci_eco2
 
 # ----------------------------------------------------------------------------
 # Early runs
@@ -138,25 +109,20 @@ ci-ring-values: eco-source
 # The pin ECO's level has the top's netlist and constraints, and its own
 # configuration, so it gets an early run of its own. The speed grade's
 # levels are synthesized at its period into this build folder, and are
-# judged on their netlists, since CI places only the release's tile. Each
-# record-tag ECO level is judged on the patched RTL's netlist at its
-# grade's period.
+# judged on their netlists, since CI places only the release's tile.
 CI_GRADE_TILE_NETLIST := $(BUILD)/fpa_tile_$(CI_GRADE)/synth.v
 CI_GRADE_TOP_NETLIST  := $(BUILD)/ithaca_fpa_$(CI_GRADE)/synth.v
-CI_ECO2_NETLIST       := $(BUILD)/ithaca_fpa_eco2/synth.v
-CI_GRADE_ECO2_NETLIST := $(BUILD)/ithaca_fpa_$(CI_GRADE)_eco2/synth.v
 
-# The seven runs go side by side at one thread each on the stream's four
+# The five runs go side by side at one thread each on the stream's four
 # threads, since each run is idle for part of its time.
-CI_EARLY_RUNS    := ci-early-tile ci-early-top ci-early-eco ci-early-grade-tile ci-early-grade-top \
-                    ci-early-eco2 ci-early-grade-eco2
-CI_EARLY_JOBS    ?= 7
+CI_EARLY_RUNS    := ci-early-tile ci-early-top ci-early-eco ci-early-grade-tile ci-early-grade-top
+CI_EARLY_JOBS    ?= 5
 CI_THREADS_EARLY ?= 1
 
 .PHONY: $(CI_EARLY_RUNS)
 
-ci-early: synth-top synth-eco2
-	@$(MAKE) --no-print-directory synth-tile synth-top synth-eco2 GRADE=$(CI_GRADE)
+ci-early: synth-top
+	@$(MAKE) --no-print-directory synth-tile synth-top GRADE=$(CI_GRADE)
 	@$(MAKE) --no-print-directory -j$(CI_EARLY_JOBS) $(CI_EARLY_RUNS)
 
 ci-early-tile:
@@ -173,12 +139,6 @@ ci-early-grade-tile:
 
 ci-early-grade-top:
 	@$(call ci_signoff,$(CI_GRADE_TOP_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_$(CI_GRADE).early,--early $(CI_GRADE_TOP_NETLIST),$(CI_THREADS_EARLY))
-
-ci-early-eco2:
-	@$(call ci_signoff,$(CI_ECO2_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_eco2.early,--early $(CI_ECO2_NETLIST),$(CI_THREADS_EARLY))
-
-ci-early-grade-eco2:
-	@$(call ci_signoff,$(CI_GRADE_ECO2_CONFIG),$(CI_SIGNOFF)/ithaca_fpa_$(CI_GRADE)_eco2.early,--early $(CI_GRADE_ECO2_NETLIST),$(CI_THREADS_EARLY))
 
 # ----------------------------------------------------------------------------
 # Tile through global placement
