@@ -428,8 +428,10 @@ synchronized pointer names into the holding register when the
 synchronized request rises, when the pointer changes while the request is
 up, and at the first edge after ``rst_n`` while a request waits, and then
 acknowledges. The acknowledge stays low while ``rst_n`` is low, so the
-request stays up, and an update 8 or more ``ring_clk`` cycles after the
-last one is still taken, into the other shadow. An update never writes
+request stays up. While a request waits unacknowledged, an update 8 or
+more ``ring_clk`` cycles after the last one taken is still taken, into the
+other shadow, and one fewer than 8 cycles after it is ignored, so neither
+shadow is written twice within 16 cycles. An update never writes
 the shadow that the synchronized pointer names, so no copy is torn, also
 at the edge where the ``clk`` side leaves its reset. A ring reset clears
 the request at its first edge and moves the current values into the first

@@ -579,6 +579,94 @@ module ring_values_tb;
   endtask
 
   // ==========================================================================
+  // Case reset_spacing
+  // ==========================================================================
+
+  // V1 updated while rst_n is low, then gap - 1 shifts and a second update
+  // gap ring cycles after the first. While the request waits, an update
+  // fewer than 8 cycles after the last one taken is ignored, and one 8
+  // cycles after it is taken.
+  task automatic reset_spacing_round(input int round, input int gap);
+    logic [127:0] value_1;
+    logic [127:0] shifted;
+    logic [79:0]  expect_value;
+    int           first_update;
+    string        name;
+
+    name    = $sformatf("round %0d, gap %0d", round, gap);
+    value_1 = {48'd0, 8'h3a, 8'hec, 32'h4000_5000 + 32'(round), 32'h38d1_b717};
+    shifted = value_1;
+
+    // rst_n low
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+
+    // V1, then the shifts and the second update
+    @(posedge ring_clk);
+    #1.0;
+    ring_load(value_1);
+    first_update = update_edge;
+    for (int i = 0; i < gap - 1; i++) begin
+      ring_shift = 1'b1;
+      ring_in    = i[0];
+      shifted    = {i[0], shifted[127:1]};
+      @(posedge ring_clk);
+      #1.0;
+    end
+    ring_shift  = 1'b0;
+    ring_in     = 1'b0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #1.0;
+    ring_update = 1'b0;
+    if (ring_edge - first_update != gap || rst_n !== 1'b0)
+      fault($sformatf("%s: second update %0d ring cycles after V1, rst_n %b", name,
+                      ring_edge - first_update, rst_n));
+    expect_value = (gap < 8) ? value_1[79:0] : shifted[79:0];
+
+    // rst_n high
+    repeat (RELEASE_DELAY) @(posedge clk);
+    #0.2;
+    rst_n           = 1'b1;
+    holding_expect  = expect_value;
+    holding_checked = 0;
+    holding_wrong   = 0;
+    holding_watch   = 1'b1;
+
+    // One start
+    wait (release_edge == HOLD_EDGE + 2);
+    #0.2;
+    takes        = 0;
+    result_beats = 0;
+    passes_ended = 0;
+    send(start_beat(1'b0, 0, ENTRIES, SHORT_FIELDS), 1'b1);
+    holding_watch = 1'b0;
+    wait_passes(1, name);
+
+    if (holding_checked == 0)
+      fault($sformatf("%s: holding register not checked", name));
+    else if (holding_wrong != 0)
+      fault($sformatf("%s: holding register %s at edge %0d after rst_n, expected %s (%0d of %0d edges differ)",
+                      name, ring_text(holding_first_value), holding_first_edge, ring_text(expect_value),
+                      holding_wrong, holding_checked));
+    if (takes != 1)
+      fault($sformatf("%s: %0d pass starts, expected 1", name, takes));
+    else if (take_ring[0] !== expect_value)
+      fault($sformatf("%s: pass takes ring values %s, expected %s", name, ring_text(take_ring[0]),
+                      ring_text(expect_value)));
+  endtask
+
+  task automatic reset_spacing();
+    int gaps [3] = '{4, 7, 8};
+
+    watchdog_ns = 20000.0 + 20000.0 * 3;
+    power_up(RING_A);
+    foreach (gaps[i])
+      reset_spacing_round(i, gaps[i]);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -612,6 +700,8 @@ module ring_values_tb;
       queued_start();
     end else if (test == "reset_updates") begin
       reset_updates();
+    end else if (test == "reset_spacing") begin
+      reset_spacing();
     end else begin
       fault({"unknown test ", test});
     end
