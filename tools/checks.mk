@@ -166,7 +166,7 @@ check-reset-random: $(if $(CHECK_ECO2),eco-source)
 # Ring values of waiting start commands and of updates during rst_n
 # ----------------------------------------------------------------------------
 
-RING_VALUES_CASES := queued_start reset_updates
+RING_VALUES_CASES := queued_start reset_updates reset_spacing
 
 check-ring-values: $(if $(CHECK_ECO2),eco-source)
 	@mkdir -p $(CHECK_DIR)/ring_values
