@@ -28,7 +28,10 @@ stage on its own extraction, and the ECO draws no DRC deck of its own, so
 levels, whose second lane was stopped after every sign-off had passed
 ("cl" is clean); its DRC column is the sign-off deck's verdict on the
 first draw. Run 15 is the clean run of the seven levels in one piece, with
-the same figures as run 14.
+the same figures as run 14. Run 16 lays out both grades' tops again with
+the ring-value repair; its routed rows give the flow's own slack after
+the ECO stage, and its sign-off rows come from ``make signoff-lanes`` on
+those layouts.
 
 The runs are listed in the following table.
 
@@ -91,4 +94,11 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 15   top ECO, sign-off, clean    d42a6a4      +16.6     0          +5.4      n/a       pass   10,545
 15   top 888, sign-off, clean    d42a6a4      +24.6     0          +8.5      n/a       pass   10,370
 15   top, sign-off, clean        d42a6a4      +16.6     0          +5.4      n/a       pass   10,545
+16   top, routed (flow)          7d0576d      +28.0     0          +9.6      3 edges   0      n/a
+16   top 888, routed (flow)      7d0576d      +43.5     0          +9.0      9 edges   0      n/a
+16   tile, sign-off              8d916ff      +30.5     0          +7.9      n/a       pass   5,409
+16   tile 888, sign-off          8d916ff      +33.7     0          +4.3      n/a       pass   5,433
+16   top ECO, sign-off           8d916ff      +35.4     0          +9.3      n/a       pass   10,450
+16   top 888, sign-off           8d916ff      +49.9     0          +8.8      n/a       pass   10,448
+16   top, sign-off              8d916ff      +35.4     0          +9.3      n/a       pass   10,450
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========

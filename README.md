@@ -18,59 +18,92 @@ ring on its own clock carries the pass parameters.
 
 The picture is the routed top level: an L-shaped die with the notch at the
 upper right, six tiles in each arm and the eight particle SRAMs in the hub.
-It was made by `make layout-pictures` from the layout of run 08. The pin
-ECO of release 1.1 changes that layout only at the 390 stream pins, by
-0.1 um, which the picture does not resolve.
+It was made by `make layout-pictures` from the layout of run 16 (commit
+`7d0576d`). The pin ECO of release 1.1 changes that layout only at the
+390 stream pins, by 0.1 um, which the picture does not resolve.
 
 ## Status
 
-Release 1.3, record tags in bits [127:118] of result beat 2, is in
-progress and not yet released. It is a functional ECO on the routed tops
-of release 1.1 and of the 1.125 GHz grade, levels `ithaca_fpa_eco2` and
-`ithaca_fpa_1125mhz_eco2` (specification, section 11; run records
-`runs/13_tags_eco.rst`, `runs/14_release_1_3.rst` and
-`runs/15_clean_run_1_3.rst`). The RTL, model and bench changes are
-patches in `eco/` that make applies to a copy, since `rtl/`, `model/`,
-`tb/` and `tests/cases/` stay as released. Run 15, one `make signoff`
-from a fresh clone of commit `d42a6a4` with an empty build folder and
-nothing beside it, passed in one piece in 5 hours 8 minutes (exit status
-0, every job's done mark present): SIGNOFF PASS at all seven levels, the
-ECO levels with 30 checks passed each, the second DRC draw of
-`ithaca_fpa_eco2` passed, every project check of both ECO tops and both
-pin-stage tops passed, and `runs/signoff.csv` came out byte for byte as
-committed; the grade's second draw, run after it on the same build,
-passed too. Its figures equal run 14's (commit `e5f8311`), which the
-table below gives. On run 14's build, `make handoff ECO2=1` (after `make handoff`, whose release 1.1 LEF it
-compares with) built both ECO levels' views, with every read-back check
-passing, each ECO top's LEF equal to release 1.1's pin for pin, and each
-check failing on its damaged view. `signoff run --release` at both ECO
-levels and the tag `v1.3` are still to come (open items).
+The ring-value repair is laid out and signed off, and not yet released.
+Two faults gave a pass other ring values than the interface's, with no
+error reported: a start command accepted behind a waiting start took the
+holding register up to a whole pass late, and a second ring update
+sampled while `rst_n` was low was lost. A start command now takes the
+holding register at its acceptance, and the ring keeps two shadows written
+in turn, so that updates taken while `rst_n` is low reach the `clk` side
+(specification, section 7; interface, sections 4 to 6; run record
+`runs/16_ring_values.rst`). In run 16 both grades' tops were synthesized
+and laid out again by the frozen flow at commit `7d0576d` and signed off
+with the schedule of commit `8d916ff`: SIGNOFF PASS at `fpa_tile` and
+`fpa_tile_1125mhz` (27 passed each, as before), `ithaca_fpa_eco1` (30
+passed), `ithaca_fpa_1125mhz` and `ithaca_fpa` (29 each), with
+`runs/signoff.csv` recorded and the second DRC draws of both grades' tops
+passing (602 windows each). Every project check of both
+grades' tops passed, and the directed ring-value bench (`make
+check-ring-values`) passes its three cases, which fail on the RTL of
+release 1.2. The sign-offs ran as `make signoff-lanes` on the layouts of
+one `make signoff-layouts`, not as one `make signoff` from an empty build
+folder; `signoff run --release`, the hand-off views, the release notes
+and a tag are still to come (open items).
 
-Release 1.2 (tag `v1.2`) adds the 1.125 GHz speed grade (888 ps), levels
+Release 1.3, record tags in bits [127:118] of result beat 2, is
+deferred. Its functional ECO (`eco/tags.tcl`, the patches
+`eco/tags_*.patch`, the levels `ithaca_fpa_eco2` and
+`ithaca_fpa_1125mhz_eco2` with their sign-off configurations and design
+files) stays in the tree and runs at commit `86f3b85`, where run 15
+signed off both levels from one clean `make signoff` (table below). On
+the re-laid-out tops its script stops (FLW-0091: three select nets at the
+result hub's output-count hold cell, two expected), so `make signoff` and
+CI leave it out. Its patches apply to the repaired RTL, and its benches
+pass there in both simulators (run 16).
+
+Releases 1.0 to 1.2 (tags `v1.0`, `v1.1`, `v1.2`) are built from their
+tags. Release 1.2 adds the 1.125 GHz speed grade (888 ps), levels
 `fpa_tile_1125mhz` and `ithaca_fpa_1125mhz`, with release 1.1's RTL,
 outlines, floorplan and top-level pins (`runs/11_grade_1125mhz.rst`,
-`runs/12_release_1_2.rst`). Its figures below come from commit `240a4cf`
-(run 12): SIGNOFF PASS at `fpa_tile`, `ithaca_fpa_eco1`,
-`fpa_tile_1125mhz` and, signed off again alone after the out-of-memory
-killer ended the first run, `ithaca_fpa_1125mhz`; `signoff run
---release` passes at both of the grade's levels.
-
-Release 1.1 (tag `v1.1`) moves the top's 390 stream pins onto the notch's
+`runs/12_release_1_2.rst`); its figures below come from commit `240a4cf`
+(run 12), where `signoff run --release` passes at both of the grade's
+levels. Release 1.1 moves the top's 390 stream pins onto the notch's
 edges by a metal-only ECO on the routed top of release 1.0, as the level
-`ithaca_fpa_eco1` (records `runs/09_pin_eco.rst` and
-`runs/10_release_1_1.rst`). Its figures below come from run 10, the clean
-run of commit `ff91d1b`, and run 12 gave the same sign-off figures at
-`fpa_tile` and `ithaca_fpa_eco1`. Release 1.0 stays buildable from the
-same files: `build/ithaca_fpa/` holds its top, `make handoff
-HANDOFF_TOP_LEVEL=ithaca_fpa` gives its views and `make checks
-CHECK_TOP=ithaca_fpa` its project checks. The release notes are
-`doc/release.rst`, and `signoff/pending` is empty.
+`ithaca_fpa_eco1` (`runs/09_pin_eco.rst`, `runs/10_release_1_1.rst`); its
+figures below come from run 10, the clean run of commit `ff91d1b`. The
+same pin ECO makes `ithaca_fpa_eco1` from the repaired top. The release
+notes are `doc/release.rst`, and `signoff/pending` is empty.
 
-### Record tags (release 1.3, in progress)
+### Ring-value repair (run 16)
+
+The targets against the figures of run 16, first release 1.1's top
+(`ithaca_fpa_eco1`, 941 ps) and then the grade's (`ithaca_fpa_1125mhz`,
+888 ps), with the released figures in parentheses (release 1.1 at 941 ps,
+release 1.2 at 888 ps).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Ring values of a start command behind a waiting start | the holding register as it stood at the acceptance (interface, section 5) | `queued_start` passes; it fails on release 1.2's RTL, where the third start takes values that crossed after it | `make check-ring-values`, run 16 |
+| Ring updates while `rst_n` is low | taken by the rules of section 4.1, the last one in effect after `rst_n` (interface, section 4) | `reset_updates` (second update 139 to 159 ring cycles after the first) and `reset_spacing` (4, 7 and 8 cycles) pass; both fail on release 1.2's RTL | `make check-ring-values`, run 16 |
+| Compute clock, slow corner | 941 ps and 888 ps | setup slack +35.4 ps (+16.6 ps) and +49.9 ps (+24.6 ps) | sign-off, run 16 |
+| Hold, fast corner | 8 ps uncertainty | +9.3 ps (+5.4 ps) and +8.8 ps (+8.5 ps) | sign-off, run 16 |
+| Cells, top's own | 106,000 planned | synthesized 53,542 (53,270) and 53,950 (53,818), with 12,964 registers (12,795); placed 71,781 and 71,780 | sign-off, run 16 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +103.4 ps (+154.6) and +82.6 ps (+107.2) setup slow, +32.4 ps (+31.7) and +24.7 ps (+34.3) hold fast | `make checks`, run 16 |
+| Skew through the hierarchy | at most 100 ps | 98.8 ps (73.5) and 57.2 ps (53.7) slow, 89.1 ps (57.7) and 61.1 ps (42.2) fast | `make checks`, run 16 |
+| Scan | chains of at most 2,000 flops | top 8 chains of 12,964 flops, longest 1,810, the ring's 299; all shift | `make checks`, run 16 |
+| SLVT share | at most 25% | top 13.3% (11.4%) and 18.3% (18.4%) | `make checks`, run 16 |
+| Resets | minimum lengths, alone and together, from a random start | four-state and random-start runs pass, each reset alone and both; with both, `rst_n` is released no earlier than `ring_rst_n`, and the holding register must stay zero until the bench's own update crosses | `make checks`, run 16 |
+| Static IR drop | 2.25% top | 1.68% (1.68%) and 1.79% (1.79%), worst rail | sign-off, run 16 |
+| Power, workload | none | 346.2 mW (345.4) and 363.4 mW (363.5), estimate | sign-off, run 16 |
+| pass_cycles | at most 6,600 | 6,366 at both grades | sign-off, run 16 |
+| Mutants and coverage | bars of the sign-off | 93.3% of all (96.7%) and 85% of control mutants at both grades; 99.3% of lines, 98.9% of branches | sign-off, run 16 |
+| Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 16 |
+| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level, and at each top on a second draw of 602 (`--seed 2`) | sign-off and second draws, run 16 |
+| Release bars | SIGNOFF PASS | not yet run | |
+| CI | about 20 minutes | not yet measured on this change | |
+
+### Record tags (release 1.3, deferred, at commit `86f3b85`)
 
 The ECO levels' targets (specification, section 11, and the `[frozen]`
-goals of each level's sign-off configuration) against the measured
-figures, first `ithaca_fpa_eco2` (941 ps) and then
+goals of each level's sign-off configuration) against the figures of
+runs 14 and 15 (commits `e5f8311` and `d42a6a4`), on the layouts of
+release 1.2's RTL, first `ithaca_fpa_eco2` (941 ps) and then
 `ithaca_fpa_1125mhz_eco2` (888 ps).
 
 | Target | Specification | Measured | Run |
@@ -96,7 +129,7 @@ figures, first `ithaca_fpa_eco2` (941 ps) and then
 | Release bars | SIGNOFF PASS | not yet run | |
 | CI | about 20 minutes | 1,055 s on the landing of commit `5ddd2ce`, 1,067 s on that of commit `d42a6a4` | CI of each landing |
 
-### 1.125 GHz grade
+### 1.125 GHz grade (release 1.2)
 
 The grade's targets against its measured figures are given below, from
 run 12 unless the last column names another run. The pass time is
@@ -127,7 +160,7 @@ run 12 unless the last column names another run. The pass time is
 | Mutants | bars of the sign-off | top 96.7% of all, 85% of control; tile 90% and 90% with its tile-level bench, 90% and 75% by the top-level bench alone | sign-off, run 12 |
 | Release bars | SIGNOFF PASS | tile PASS, top PASS (30 passed) | `signoff run --release`, run 12 |
 
-### Release 1.1
+### Release 1.1 (tag `v1.1`)
 
 The release's figures come from run 10 unless the last column names
 another run.
@@ -161,24 +194,41 @@ another run.
 
 ## Open items
 
-- Release 1.3 is not yet made. Run 15, the clean `make signoff` of the
-  seven levels from commit `d42a6a4`, passed in one piece in 5 hours 8
-  minutes, but `signoff run --release` at both ECO levels (about 51
-  minutes each, alone), the hand-off views from run 15's build folder
-  (they passed on run 14's), the release notes and the tag are still to
-  come. Run 14 (commit `e5f8311`) was not one run in one piece: its
-  second lane was stopped, and `make signoff` ended with status 0
-  despite it; commits `e1b829a` and `0cc5edf` fixed the schedule and the
-  status, and run 15 is the first run with both.
+- The ring-value repair is not yet released: `signoff run --release` at
+  its levels (about 51 minutes each at the top, alone), the hand-off views
+  and their read-back checks on the new layouts, the release notes and a
+  tag are still to come. Run 16 signed off the five levels with `make
+  signoff-lanes` on the layouts of one `make signoff-layouts` in the same
+  build folder, so no single `make signoff` from an empty build folder
+  has yet passed at this RTL.
+- The record-tag ECO (release 1.3) does not apply to the re-laid-out tops:
+  `eco-tags-top` stops with FLW-0091 at `u_result_hub.output_count[0]`,
+  whose hold select synthesis now maps to an AO32 cell with three select
+  nets. The script, its patches and levels run at commit `86f3b85`;
+  `make handoff ECO2=1` and `make checks ECO2=1` need its layout.
+- The 941 ps top's skew through the hierarchy rose from 73.5 to 98.8 ps
+  at the slow corner in run 16, against the limit of 100 ps (`make
+  check-skew`); the sign-off's clock check passes.
+- The sign-off's mutation run leaves a survivor in the ring's new logic,
+  `u_ring_segment.since_take[0]` stuck at 1 (survivor 16, table below).
+  The interface leaves an update within 8 ring cycles of the last one free
+  to be taken or ignored, so the top-level bench cannot see it. The
+  directed bench's case `reset_spacing` catches it on a mutated copy, but
+  it reads inside the design, which the sign-off allows no bench, so the
+  sign-off cannot count it.
+- The directed ring-value bench checks the ring values that the
+  sequencer takes and the holding register by name inside the design,
+  and runs in the simulator on the RTL only, not on the netlists.
 - `make handoff ECO2=1` compares each ECO top's LEF with release 1.1's,
   which only `make handoff` (without `GRADE` or `ECO2`) builds; on a
   fresh build folder it fails until that has run, since make does not
   build the reference itself.
-- The ECO costs release 1.1's top 8 ps of setup slack at sign-off (+16.6
-  to +8.5 ps): the clock leaf of `start_fields` gained the five
-  `start_tag` registers, and the path from `start_fields[4]` into the read
-  skid starts later (run 13, section 4). Moving them to another leaf gave
-  hold misses of up to 25.9 ps on the new registers (run 13, build 9).
+- At commit `86f3b85` the record-tag ECO costs release 1.1's top 8 ps of
+  setup slack at sign-off (+16.6 to +8.5 ps): the clock leaf of
+  `start_fields` gained the five `start_tag` registers, and the path from
+  `start_fields[4]` into the read skid starts later (run 13, section 4).
+  Moving them to another leaf gave hold misses of up to 25.9 ps on the new
+  registers (run 13, build 9).
 - The R18 case of the bench uses a pass with c = 24 and n = 115, not n =
   1, since the released vectors hold no pass with c = 24 and n = 1 (review
   table, R18).
@@ -194,11 +244,12 @@ another run.
   (release 1.1 +7.9 ps), lowest at `bc_rst` into `rst_q`; the top's
   predictor path +24.5 ps and the functional-mode scan port
   `scan_out[13]` +11.6 ps by the project's own timing (run 11,
-  section 3). Release 1.1's top keeps +16.6 ps setup and +5.4 ps hold.
-- Global routing ends over the adjusted capacity on 6 edges of the
-  grade's top (M2 to M4, free real tracks) and on 2 edges of release
-  1.1's top (M5) and 1 of its tile; the grade's tile has none. Detailed
-  routing is clean at every level.
+  section 3). The repaired tops of run 16 have +35.4 and +49.9 ps setup
+  and +9.3 and +8.8 ps hold at sign-off.
+- Global routing ends over the adjusted capacity on 9 edges of the
+  grade's top and on 3 edges of release 1.1's top in run 16 (6 and 2 in
+  releases 1.2 and 1.1), and on 1 edge of release 1.1's tile; the grade's
+  tile has none. Detailed routing is clean at every level.
 - On the router's own extraction the hop from relay A 1 to relay B 1.0
   read 75 ps less slack than on the sign-off's in run 11's first build
   (+40.8 against +115.7 ps), where slew repair had put weak delay cells on
@@ -206,11 +257,13 @@ another run.
 - The sign-off's IR model joins each tile's current at the middle of its
   24 M5 straps (run 06, section 2). The figures above are the sign-off's;
   the tile's own drop is its own.
-- Four mutants of the top and five of the tile survive the benches at
-  both grades (the sign-off's bars are met at every level), the same as
-  in run 10. None is reachable through the top's ports under the
-  interface's rules, as read from the sign-off's mutated netlists and the
-  RTL, with no proof run (table below).
+- Five mutants of the top and five of the tile survive the benches at
+  both grades (the sign-off's bars are met at every level): the tile's as
+  in run 10, the top's four of run 10 and one in the ring's new logic
+  (run 16). Under the interface's rules none shows at the top's ports
+  but 16, and that one only as an outcome that the rules leave free, as
+  read from the sign-off's mutated netlists and the RTL, with no proof run
+  (table below).
 - The tile's chain valid bits (`beat_valid` and `chain_out_valid`) change
   no data and reach no port of the top, whose result hub counts drains
   itself, and the sign-off allows the top-level bench no reference inside
@@ -230,12 +283,13 @@ another run.
   365 of 19,890 compare points (the multipliers' products) at release
   1.1 and 372 at the grade.
 - DRC samples 602 of the top's 3,009 windows in each draw. Two draws
-  passed at each top (release 1.1's ECO level in runs 09 and 10, the
-  grade's in run 12); no deck ran over the whole die.
+  passed at each repaired top in run 16 (and at the released tops in
+  runs 09, 10 and 12); no deck ran over the whole die.
 - CI took 1,286 s on the landing of release 1.1, 86 s over its 20-minute
   aim, 972 s on the landing of release 1.2, in two streams, and 1,055 s
-  and 1,067 s on the landings of commits `5ddd2ce` and `d42a6a4`, with
-  release 1.3's ECO levels (their syntheses, early runs and bench).
+  and 1,067 s and 988 s on the landings of commits `5ddd2ce`, `d42a6a4`
+  and `86f3b85`, with release 1.3's ECO levels (their syntheses, early
+  runs and bench). CI_LOCAL
 
 ## Surviving mutants
 
@@ -246,8 +300,10 @@ run 10, which catches 27 of 30 mutants over all modules
 (90%) and 18 of 20 in control logic (90%). At a release the sign-off
 counts the top-level bench alone, which catches 15 of 20 in control logic
 (75%) and also leaves mutants 99, 102 and 107 (open items). Those of the
-top come from the mutation runs of run 10, the same four as in run 08. Each was judged from the
-sign-off's mutated netlist and the RTL. The datapath cases rest on scans
+top come from the mutation runs of run 16, the same five at both grades:
+four as in runs 08 to 15 (113 was numbered 112 there) and 16, in the
+ring's new logic. Each was judged from the sign-off's mutated netlist and
+the RTL. The datapath cases rest on scans
 of the reference model, and the reset cases on the minimum reset of 8
 cycles (Ithaca-FPA interface, section 6).
 
@@ -261,7 +317,8 @@ cycles (Ithaca-FPA interface, section 6).
 | top | 14 | `rtl/sequencer.sv:191` | the field count's check is redundant, since the read skid holds exactly the pass's field rows |
 | top | 95 | `rtl/tile_force.sv:96` | `count[27]` of tile 0 clears from the second reset edge, so only a one-cycle reset shows it |
 | top | 106 | `rtl/tile_force.sv:96` | `count[29]` of tile 7 clears from the second reset edge, so only a one-cycle reset shows it |
-| top | 112 | `rtl/sequencer.sv:299` | `bus_slot` changes only on NOP words, and tiles read the slot only on LOAD and PARAM words |
+| top | 113 | `rtl/sequencer.sv:299` | `bus_slot` changes only on NOP words, and tiles read the slot only on LOAD and PARAM words |
+| top | 16 | `rtl/ring_segment.sv:46` | `since_take[0]` stuck at 1 lets a waiting request take an update 4 ring cycles after the last one instead of 8, which the interface allows (section 4.1); the directed bench's case `reset_spacing` catches it, outside the sign-off |
 
 ## Building
 
@@ -274,10 +331,10 @@ the pictures.
 | Command | What it does |
 |---|---|
 | `./.ci/run` | the test command: runs `make ci` |
-| `make signoff` | every level of release 1.1, of the 1.125 GHz grade and of their record-tag ECOs from the RTL to GDS, the sign-off of each level and the project checks of both grades' tops and ECO tops; nothing else may run beside it, since two top-level sign-offs fill the machine's memory |
+| `make signoff` | every level of release 1.1 and of the 1.125 GHz grade from the RTL to GDS, the sign-off of each level, the project checks of both grades' tops and release 1.1's top's second DRC draw; nothing else may run beside it, since two top-level sign-offs fill the machine's memory |
 | `make layout` | both levels from synthesis to GDS, tile first (`GRADE=1125mhz` for the grade) |
 | `make sim` | every testbench run, in the simulator and in Verilator |
-| `make checks` | the project's own checks (`GRADE=1125mhz` for the grade) |
+| `make checks` | the project's own checks, the directed ring-value bench among them (`GRADE=1125mhz` for the grade) |
 | `make handoff` | the hand-off views of both levels, their read-back checks, and the same checks on damaged views, which must fail (`GRADE=1125mhz` for the grade's, into `build/handoff_1125mhz/`) |
 | `make help` | every target |
 
@@ -292,7 +349,8 @@ Every long stage reruns when the content of its inputs changes.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact Python reference model |
 | `tb/` | self-checking testbench, reset and scan benches, simulation models of the kit's SRAMs and clock gate |
-| `tests/` | vector generator, vectors (`tests/cases/`), project checks |
+| `tests/` | vector generator, vectors (`tests/cases/`), project checks, the directed ring-value bench (`tests/bench/`) |
+| `eco/` | ECO scripts of the routed top: the pin ECO, and the record-tag ECO with its RTL, model and bench patches, which runs at commit `86f3b85` |
 | `flow/` | constraints by mode, floorplan generator, power grid, scan, clock tree, routing and check scripts |
 | `signoff/` | sign-off configurations, the specification's limits, bump feed points |
 | `designs/` | design descriptions read by the sign-off |
