@@ -40,9 +40,10 @@ is also taken, into the other shadow, and the request stays up. The
 the request rises, when the pointer turns while the request is up, and at
 the first edge after ``rst_n``. No update writes the shadow that the
 synchronized pointer names, so no copy can be torn, also at the edge where
-the ``clk`` side leaves its reset, and the locked benches' demand that an
-update taken in reset is in the holding register within 16 cycles of the
-release holds. A ring reset clears the request at its first edge and
+the ``clk`` side leaves its reset. The top-level bench's run ``special``
+expects an update sampled in a long ``rst_n`` to apply to every start
+accepted 16 or more cycles after the release, which rules out a handshake that
+waits for the ring side after the reset, and it passes. A ring reset clears the request at its first edge and
 moves the current values into shadow a from its third edge (Ithaca-FPA
 specification, section 7).
 
@@ -66,20 +67,20 @@ commit ``86f3b85`` both fail, plain and on the record-tag copy::
     ring_values reset_updates: FAIL
 
 On commit ``7d0576d`` and later both pass, plain and on the record-tag
-copy. In ``queued_start`` X is accepted at edge 2,995, Y at the next edge,
-``wr_ready`` is low at the one after, and Z is accepted at edge k+3 and
-waits with ``wr_ready`` low until Y's pass starts. In ``reset_updates``
+copy. In ``queued_start`` X is accepted at edge k = 2,995 and Y at k+1,
+``wr_ready`` is low at k+2, and Z is accepted at k+3 and waits with
+``wr_ready`` low until Y's pass starts. In ``reset_updates``
 ``rst_n`` is low for 5,732 to 6,150 cycles and the second update comes 139
 to 159 ring cycles after the first. The bench reads the values that the
 sequencer takes (``start_ring`` at ``start_take``), which the sign-off's
 rules forbid to its own bench, so it runs as a project check and in CI,
 not in the sign-off.
 
-The locked benches ran on the repaired RTL in the simulator, RTL, before
-any layout: every run of the top and tile benches four-state and
+The project's benches in ``tb/`` ran on the repaired RTL in the
+simulator before any layout: every run of the top and tile benches four-state and
 two-state, the record-tag benches on the patched copy, and the reset
 checks, which hold the design to the interface's rules with the release
-order of the resets that the locked reset bench now uses (``rst_n`` no
+order of the resets that the reset bench now uses (``rst_n`` no
 earlier than ``ring_rst_n`` when both are applied): the four-state runs
 idle, write and pass, and the random-start runs of each reset alone and
 both at seeds 1 to 30 (90 of 90). On the RTL of commit ``86f3b85`` the
@@ -93,18 +94,18 @@ the fault report gives (holding register ``833e08644a19a37fd844`` after
 
 The layouts of both grades ran at once with ``make signoff-layouts`` on
 commit ``7d0576d`` (release 1.1's on CPUs 0 to 7, the grade's on 7 to 14,
-8 threads each), from 23:58 to 00:21. The tiles came out as before, and
+8 threads each), from 00:10 to 00:21. The tiles came out as before, and
 their sign-off check lines equal run 14's. Synthesis of the top, with the
 tiles as black boxes, gave the following figures.
 
-=====================  ==============  ==============  =========
-Top                    Cells           Registers       Estimate
-=====================  ==============  ==============  =========
-941 ps, release 1.1    53,270          12,795
+=====================  ==============  ==============  ===============
+Top                    Cells           Registers       Estimated slack
+=====================  ==============  ==============  ===============
+941 ps, release 1.1    53,270          12,795          not kept
 941 ps, run 16         53,564          12,964          +3 ps
-888 ps, release 1.2    53,818          12,795
+888 ps, release 1.2    53,818          12,795          not kept
 888 ps, run 16         53,972          12,964          +2 ps
-=====================  ==============  ==============  =========
+=====================  ==============  ==============  ===============
 
 Both tops and their pin stages routed clean (0 violations after detailed
 routing), with the flow's own timing after the ECO stage at +28.0 ps
@@ -168,8 +169,9 @@ The verdict lines are given below (check lines in
 done mark and none with a failure mark. The first lane's sign-offs took
 57 to 67 minutes at 12 threads (48 to 62 in run 15), and the second
 draw 154 minutes at 3 threads (135 in run 15). ``ithaca_fpa``, release
-1.0's top, has the figures of ``ithaca_fpa_eco1`` below, since the pin
-ECO changes no cell and no timing path.
+1.0's top, has the slack, cells, power and IR drop of
+``ithaca_fpa_eco1`` below, since the pin ECO changes no cell and no
+timing path.
 
 Both tiles' check lines and figures equal run 14's, since the tiles were
 not touched. The tops' main figures against those of the released
@@ -199,14 +201,21 @@ items against ``ithaca_fpa``.
 The mutation runs of both tops leave five survivors where releases 1.1
 and 1.2 left four: 14, 95 and 106 are the earlier ones, 113 is the
 earlier 112 (``rtl/sequencer.sv:299``, one number higher in this draw),
-and 16 is new,
-``u_ring_segment.since_take[0]`` stuck at 1. It lets a waiting request
-take an update 4 ring cycles after the last one instead of 8, which the
-interface allows, since an update within 8 cycles of the last one may be
-taken or ignored. The directed bench's case ``reset_spacing`` (commit
-``7528b50``) tests the design's own rule of the specification, section
-7, and fails on a copy with that bit stuck (section 2 gives the commands'
-outcome), but the sign-off counts no bench that reads inside the design.
+and 16 is new, ``u_ring_segment.since_take[0]`` stuck at 1. It lets a
+waiting request take an update 4 ring cycles after the last one instead
+of 8, which the interface allows, since an update within 8 cycles of the
+last one may be taken or ignored. So the directed bench gained the case
+``reset_spacing`` (commit ``7528b50``), which tests the design's own rule
+of the specification, section 7: with ``rst_n`` low, V1 is updated and a
+second update follows 4, 7 or 8 ring cycles later, and the pass after
+``rst_n`` must take V1, V1 and the second value. It passes on the
+repaired RTL, and on a copy with ``since_take[0]`` stuck at 1 it fails at
+gaps 4 and 7 (4 faults)::
+
+    FAULT 6090.701 ns round 0, gap 4: holding register (P 07 Et 5d T 88000a00 eps2 071a36e2) at edge 14 after rst_n, expected (P 3a Et ec T 40005000 eps2 38d1b717) (4 of 4 edges differ)
+
+The sign-off counts no bench that reads inside the design, so the
+survivor stays in its count.
 
 5. Project checks
 =================

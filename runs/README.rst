@@ -100,5 +100,5 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 16   tile 888, sign-off          8d916ff      +33.7     0          +4.3      n/a       pass   5,433
 16   top ECO, sign-off           8d916ff      +35.4     0          +9.3      n/a       pass   10,450
 16   top 888, sign-off           8d916ff      +49.9     0          +8.8      n/a       pass   10,448
-16   top, sign-off              8d916ff      +35.4     0          +9.3      n/a       pass   10,450
+16   top, sign-off               8d916ff      +35.4     0          +9.3      n/a       pass   10,450
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
