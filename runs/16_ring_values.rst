@@ -247,6 +247,13 @@ draw still ran, and passed at 04:39 after 53 minutes (its drc check
 (``runs/excerpts/signoff_ithaca_fpa_1125mhz_seed2_run16.txt``). Each
 top's DRC thus passed on two draws of 602 of its 3,009 windows.
 
+CI (``./.ci/run``) then ran alone in a fresh clone of commit
+``0e14431`` with an empty build folder and an empty HOME, from 04:39 to
+05:00, and passed all 8 steps in 1,220 s: the top's function run 1,214
+s, the directed bench 5 s, and the tile's stream (function run 450 s,
+layout 103 s, placed checks 3 s, equivalence 16 s, early runs 443 s,
+floorplan 2 s) beside them.
+
 7. Not run
 ==========
 

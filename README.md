@@ -96,7 +96,7 @@ release 1.2 at 888 ps).
 | Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 16 |
 | DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level, and at each top on a second draw of 602 (`--seed 2`) | sign-off and second draws, run 16 |
 | Release bars | SIGNOFF PASS | not yet run | |
-| CI | about 20 minutes | not yet measured on this change | |
+| CI | about 20 minutes | 1,220 s, `./.ci/run` in a fresh clone of commit `0e14431`, alone | run 16 |
 
 ### Record tags (release 1.3, deferred, at commit `86f3b85`)
 
@@ -289,7 +289,9 @@ another run.
   aim, 972 s on the landing of release 1.2, in two streams, and 1,055 s
   and 1,067 s and 988 s on the landings of commits `5ddd2ce`, `d42a6a4`
   and `86f3b85`, with release 1.3's ECO levels (their syntheses, early
-  runs and bench). CI_LOCAL
+  runs and bench). `./.ci/run` in a fresh clone of commit `0e14431`
+  with an empty build folder and HOME, alone on the machine, passed in
+  1,220 s, 20 s over the aim, the top's function run taking 1,214 s of it.
 
 ## Surviving mutants
 
