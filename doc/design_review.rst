@@ -155,10 +155,8 @@ R20    A select at the output registers' D pin   medium    The select stands on 
 5. Gaps
 =======
 
-Three findings are not fully covered. R5 has no test of the project, only
-the guard in the RTL and the check in the floorplan generator. R10 is
-covered by a check that still fails, and the top's IR drop stays open until
-it passes. R14's fix is exercised for rewrites before and after the pass's
+Two findings are not fully covered. R5 has no test of the project, only
+the guard in the RTL and the check in the floorplan generator. R14's fix is exercised for rewrites before and after the pass's
 read and for a lone low half, but no run times a read between the two beats
 of a changed row.
 

@@ -1,15 +1,114 @@
 .. ===========================================================================
-.. release.rst   Ithaca-FPA releases 1.2, 1.1 and 1.0
+.. release.rst   Ithaca-FPA releases 1.2.1, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==========================
 Ithaca-FPA releases
 ==========================
 
-1. Release 1.2
-==============
+1. Release 1.2.1
+================
 
 1.1 Change
+----------
+
+Release 1.2.1 repairs two faults in the ring values (softening, system
+time, time scale and position scale) of both grades. In releases 1.0 to
+1.2 a pass could use other values than the interface gives, with no
+error reported, in two cases:
+
+* A start command accepted behind a waiting start took the holding
+  register when the start ahead of it was taken, up to a whole pass after
+  its own acceptance, where the interface gives the holding register as
+  it stood at the acceptance (Ithaca-FPA interface, section 5).
+* While ``rst_n`` was low, only the first ring update sampled was kept,
+  and a later update 8 or more ring cycles after it was lost, where the
+  interface takes it (Ithaca-FPA interface, sections 4 and 4.1).
+
+A start command now copies the holding register with the beat that
+carries it, and the ring side keeps two shadows written in turn, so that
+each update taken while ``rst_n`` is low reaches the ``clk`` side once
+the reset ends (Ithaca-FPA specification, section 7). The cycle timing of
+both streams, every port, the outline, the floorplan, the pins and the
+supply grid are those of release 1.2, and so are the tiles of both grades,
+whose RTL is unchanged. The top's own logic gains 169 registers, so both
+grades' tops were synthesized and laid out again by the release's flow,
+and release 1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on
+the new tops as before. Record tags (release 1.3) are not part of this
+release.
+
+1.2 Build and sign-off
+----------------------
+
+The release's layouts are built from commit ``d385507``: one ``make
+signoff`` from a clean checkout of it with an empty build folder, run
+with the release bars (run 17), gives SIGNOFF PASS at ``fpa_tile``,
+``ithaca_fpa_eco1``, ``ithaca_fpa``, ``fpa_tile_1125mhz`` and
+``ithaca_fpa_1125mhz``, with every project check of both grades passing
+and a second DRC draw of release 1.1's top passing. The release commit,
+tagged ``v1.2.1``, changes only documents and run records against
+commit ``d385507``.
+
+1.3 Views and figures
+---------------------
+
+``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
+each grade from run 17's layouts, as for release 1.2, with manifests that
+name the commit and the source levels. On run 17's layouts every
+read-back check passed: timing within 0.30 ps (tile) and 0.74 ps (top)
+of the sign-off at 941 ps and within 0.22 ps and 0.26 ps at 888 ps, the
+LEF pins against the GDS, the layout, and the grade's top LEF against
+that of release 1.1's grade, 513 of 513 pins equal. Each check failed on
+its damaged view.
+
+The main figures are given in the following table, for release 1.1's
+grade (941 ps) and the 1.125 GHz grade (888 ps).
+
+==============================  ==================  ==========  ==========
+Figure                          Specification       941 ps,     888 ps,
+                                                    run 17      run 17
+==============================  ==================  ==========  ==========
+Start command behind a          holding register    pass        pass
+waiting start                   at its acceptance
+Ring updates while ``rst_n``    by the rules of     pass        pass
+is low                          the interface,
+                                section 4.1
+Setup slack, slow corner, top   at least 0          +35.4 ps    +49.9 ps
+Setup slack, slow corner, tile  at least 0          +30.5 ps    +33.7 ps
+Hold slack, fast corner, top    at least 0          +9.3 ps     +8.8 ps
+Hold slack, fast corner, tile   at least 0          +7.9 ps     +4.3 ps
+Skew through the hierarchy      at most 100 ps      98.8 ps     57.2 ps
+Static IR drop, top, worst      2.25% share         1.68%       1.79%
+rail
+Registers, top's own            none                12,964      12,964
+SLVT share, top                 at most 25%         13.3%       18.3%
+pass_cycles                     at most 6,600       6,366       6,366
+Power, workload                 none                346 mW,     363 mW,
+                                                    estimate    estimate
+Sign-off and release bars,      SIGNOFF PASS        PASS        PASS
+every level
+==============================  ==================  ==========  ==========
+
+The ring-value rows are the directed bench's cases (``make
+check-ring-values``), which fail on the RTL of release 1.2. The tiles'
+figures are release 1.2's.
+
+1.4 Open items
+--------------
+
+The skew through the hierarchy of the 941 ps top is 98.8 ps at the slow
+corner, against a limit of 100 ps (release 1.2: 73.5 ps), while the
+sign-off's own clock check passes. One mutant of the ring's new logic
+survives the top-level bench, since the interface leaves its outcome
+free, and only the directed bench, which reads inside the design,
+catches it. The record-tag ECO of release 1.3 does not apply to the new
+tops. The other open items of release 1.2 stand (Ithaca-FPA integration
+notes, section 11).
+
+2. Release 1.2
+==============
+
+2.1 Change
 ----------
 
 Release 1.2 adds a second speed grade of the same design, with the compute
@@ -28,7 +127,7 @@ release's flow settings, and by keeping the release's tile outline (run
 pins reach the notch's edges by the same pin stage as release 1.1's, run
 on the grade's routed top.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The grade's layout is built from commit ``240a4cf``: one ``make signoff``
@@ -45,7 +144,7 @@ Release 1.1's layouts and record figures came out as in run 10. The
 release commit, tagged ``v1.2``, changes only documents, run records,
 CI and the hand-off scripts against commit ``240a4cf``.
 
-1.3 Views and figures
+2.3 Views and figures
 ---------------------
 
 ``make handoff GRADE=1125mhz`` builds the grade's views into
@@ -75,7 +174,7 @@ Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ======================
 
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The grade's tile holds +4.3 ps at the fast corner against release 1.1's
@@ -85,10 +184,10 @@ signoff`` that passed in full: release 1.0's top was not signed off
 again in it. The other open items of release 1.1 stand for both grades
 (Ithaca-FPA integration notes, section 11).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 puts the top's 390 stream pins on the notch's edges. The write
@@ -109,7 +208,7 @@ specification, section 6.4), and a tile-level bench checks them at the
 tile's own pins. As an extra bench of the tile's sign-off it catches the
 three tile mutants that showed only there.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The release's layout is built from commit ``ff91d1b``: one
@@ -121,7 +220,7 @@ The release's layout is built from commit ``ff91d1b``: one
 ``v1.1``, changes only documents and run records against commit
 ``ff91d1b``.
 
-2.3 Views and figures
+3.3 Views and figures
 ---------------------
 
 ``make handoff`` builds the top's views from the ECO database and the
@@ -160,7 +259,7 @@ Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
 Release bars, ECO               SIGNOFF PASS            SIGNOFF PASS
 ==============================  ======================  ====================
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The open items of release 1.0 stand but the pin check: thin margins at
@@ -171,10 +270,10 @@ bench for mutants and coverage but not at a release, so a release judges
 the tile's mutants by the top-level bench alone. The full list is in the
 integration notes (Ithaca-FPA integration notes, section 11).
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
@@ -190,7 +289,7 @@ none of the layout's inputs. Its hand-off views were built on run 08's
 layout with the hand-off scripts of commit ``0f82fc7``, which are the
 release commit's, and their manifests name that commit.
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff`` builds every view of both levels from their final
@@ -221,12 +320,12 @@ The read-back checks of ``make handoff`` passed on run 08's layout except
 one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
 0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
 the three corners, and the GDS and DEF read back with their cells and
-outlines. The top's LEF pin check fails (section 3.4). Each of these
+outlines. The top's LEF pin check fails (section 4.4). Each of these
 checks fails on a damaged copy of a view (a SPEF with tripled
 capacitances, a LEF pin moved off its place, a DEF with a tile moved),
 as ``make handoff-check-damaged`` shows.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures are given in the following table. They come from run
@@ -250,7 +349,7 @@ Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand
