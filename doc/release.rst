@@ -45,7 +45,8 @@ signoff`` from a clean checkout of it with an empty build folder, run
 with the release bars (run 17), gives SIGNOFF PASS at ``fpa_tile``,
 ``ithaca_fpa_eco1``, ``ithaca_fpa``, ``fpa_tile_1125mhz`` and
 ``ithaca_fpa_1125mhz``, with every project check of both grades passing
-and a second DRC draw of release 1.1's top passing. The release commit,
+and a second DRC draw of release 1.1's top passing. A second draw of the
+grade's top, run after it on the same build, passes too. The release commit,
 tagged ``v1.2.1``, changes only documents and run records against
 commit ``d385507``.
 

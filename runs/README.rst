@@ -31,7 +31,8 @@ first draw. Run 15 is the clean run of the seven levels in one piece, with
 the same figures as run 14. Run 16 lays out both grades' tops again with
 the ring-value repair; its routed rows give the flow's own slack after
 the ECO stage, and its sign-off rows come from ``make signoff-lanes`` on
-those layouts.
+those layouts. Run 17 is the clean run of release 1.2.1 with the release
+bars at every level; its layouts equal run 16's byte for byte.
 
 The runs are listed in the following table.
 
@@ -101,4 +102,9 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 16   top ECO, sign-off           8d916ff      +35.4     0          +9.3      n/a       pass   10,450
 16   top 888, sign-off           8d916ff      +49.9     0          +8.8      n/a       pass   10,448
 16   top, sign-off               8d916ff      +35.4     0          +9.3      n/a       pass   10,450
+17   tile, release bars, clean   d385507      +30.5     0          +7.9      n/a       pass   5,409
+17   tile 888, release bars, cl  d385507      +33.7     0          +4.3      n/a       pass   5,433
+17   top ECO, release bars, cl   d385507      +35.4     0          +9.3      n/a       pass   10,450
+17   top 888, release bars, cl   d385507      +49.9     0          +8.8      n/a       pass   10,448
+17   top, release bars, clean    d385507      +35.4     0          +9.3      n/a       pass   10,450
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
