@@ -19,32 +19,32 @@ ring on its own clock carries the pass parameters.
 The picture is the routed top level: an L-shaped die with the notch at the
 upper right, six tiles in each arm and the eight particle SRAMs in the hub.
 It was made by `make layout-pictures` from the layout of run 16 (commit
-`7d0576d`). The pin ECO of release 1.1 changes that layout only at the
+`7d0576d`), which run 17 rebuilt unchanged. The pin ECO of release 1.1 changes that layout only at the
 390 stream pins, by 0.1 um, which the picture does not resolve.
 
 ## Status
 
-The ring-value repair is laid out and signed off, and not yet released.
-Two faults gave a pass other ring values than the interface's, with no
+Release 1.2.1 (tag `v1.2.1`) is signed off at both grades. It repairs two
+faults that gave a pass other ring values than the interface's, with no
 error reported: a start command accepted behind a waiting start took the
 holding register up to a whole pass late, and a second ring update
 sampled while `rst_n` was low was lost. A start command now takes the
-holding register at its acceptance, and the ring keeps two shadows written
-in turn, so that updates taken while `rst_n` is low reach the `clk` side
-(specification, section 7; interface, sections 4 to 6; run record
-`runs/16_ring_values.rst`). In run 16 both grades' tops were synthesized
-and laid out again by the frozen flow at commit `7d0576d` and signed off
-with the schedule of commit `8d916ff`: SIGNOFF PASS at `fpa_tile` and
-`fpa_tile_1125mhz` (27 passed each, as before), `ithaca_fpa_eco1` (30
-passed), `ithaca_fpa_1125mhz` and `ithaca_fpa` (29 each), with
-`runs/signoff.csv` recorded and the second DRC draws of both grades' tops
-passing (602 windows each). Every project check of both
-grades' tops passed, and the directed ring-value bench (`make
-check-ring-values`) passes its three cases, which fail on the RTL of
-release 1.2. The sign-offs ran as `make signoff-lanes` on the layouts of
-one `make signoff-layouts`, not as one `make signoff` from an empty build
-folder; `signoff run --release`, the hand-off views, the release notes
-and a tag are still to come (open items).
+holding register at its acceptance, and the ring keeps two shadows
+written in turn, so that updates taken while `rst_n` is low reach the
+`clk` side (specification, section 7; interface, sections 4 to 6; run
+records `runs/16_ring_values.rst` and `runs/17_release_1_2_1.rst`). Both
+grades' tops were synthesized and laid out again by the frozen flow; the
+tiles are unchanged. Run 17, one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit `d385507` with an empty build folder,
+gave SIGNOFF PASS with the release bars at `fpa_tile`,
+`fpa_tile_1125mhz`, `ithaca_fpa_eco1`, `ithaca_fpa_1125mhz` and
+`ithaca_fpa`, every project check of both grades' tops passed, and the
+second DRC draw of release 1.1's top passed; the grade's second draw
+passed after it. The hand-off views of
+both grades (`make handoff`, `make handoff GRADE=1125mhz`) were built
+from run 17's layouts, and every read-back check passed. The layouts
+equal run 16's byte for byte. The release notes are
+`doc/release.rst`, and `signoff/pending` is empty.
 
 Release 1.3, record tags in bits [127:118] of result beat 2, is
 deferred. Its functional ECO (`eco/tags.tcl`, the patches
@@ -52,13 +52,13 @@ deferred. Its functional ECO (`eco/tags.tcl`, the patches
 `ithaca_fpa_1125mhz_eco2` with their sign-off configurations and design
 files) stays in the tree and runs at commit `86f3b85`, where run 15
 signed off both levels from one clean `make signoff` (table below). On
-the re-laid-out tops its script stops (FLW-0091: three select nets at the
+the tops of release 1.2.1 its script stops (FLW-0091: three select nets at the
 result hub's output-count hold cell, two expected), so `make signoff` and
 CI leave it out. Its patches apply to the repaired RTL, and its benches
 pass there in both simulators (run 16).
 
 Releases 1.0 to 1.2 (tags `v1.0`, `v1.1`, `v1.2`) are built from their
-tags. Release 1.2 adds the 1.125 GHz speed grade (888 ps), levels
+tags, and have both ring-value faults. Release 1.2 adds the 1.125 GHz speed grade (888 ps), levels
 `fpa_tile_1125mhz` and `ithaca_fpa_1125mhz`, with release 1.1's RTL,
 outlines, floorplan and top-level pins (`runs/11_grade_1125mhz.rst`,
 `runs/12_release_1_2.rst`); its figures below come from commit `240a4cf`
@@ -67,36 +67,37 @@ levels. Release 1.1 moves the top's 390 stream pins onto the notch's
 edges by a metal-only ECO on the routed top of release 1.0, as the level
 `ithaca_fpa_eco1` (`runs/09_pin_eco.rst`, `runs/10_release_1_1.rst`); its
 figures below come from run 10, the clean run of commit `ff91d1b`. The
-same pin ECO makes `ithaca_fpa_eco1` from the repaired top. The release
-notes are `doc/release.rst`, and `signoff/pending` is empty.
+same pin ECO makes `ithaca_fpa_eco1` from the top of release 1.2.1.
 
-### Ring-value repair (run 16)
+### Release 1.2.1 (tag `v1.2.1`, run 17)
 
-The targets against the figures of run 16, first release 1.1's top
-(`ithaca_fpa_eco1`, 941 ps) and then the grade's (`ithaca_fpa_1125mhz`,
-888 ps), with the released figures in parentheses (release 1.1 at 941 ps,
-release 1.2 at 888 ps).
+The targets against the figures of run 17 (commit `d385507`), first
+release 1.1's grade (`ithaca_fpa_eco1`, 941 ps) and then the 1.125 GHz
+grade (`ithaca_fpa_1125mhz`, 888 ps), with the figures of
+releases 1.1 (941 ps) and 1.2 (888 ps) in parentheses. The tiles are
+release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Ring values of a start command behind a waiting start | the holding register as it stood at the acceptance (interface, section 5) | `queued_start` passes; it fails on release 1.2's RTL, where the third start takes values that crossed after it | `make check-ring-values`, run 16 |
-| Ring updates while `rst_n` is low | taken by the rules of section 4.1, the last one in effect after `rst_n` (interface, section 4) | `reset_updates` (second update 139 to 159 ring cycles after the first) and `reset_spacing` (4, 7 and 8 cycles) pass; both fail on release 1.2's RTL | `make check-ring-values`, run 16 |
-| Compute clock, slow corner | 941 ps and 888 ps | setup slack +35.4 ps (+16.6 ps) and +49.9 ps (+24.6 ps) | sign-off, run 16 |
-| Hold, fast corner | 8 ps uncertainty | +9.3 ps (+5.4 ps) and +8.8 ps (+8.5 ps) | sign-off, run 16 |
-| Cells, top's own | 106,000 planned | synthesized 53,542 (53,270) and 53,950 (53,818), with 12,964 registers (12,795); placed 71,781 and 71,780 | sign-off, run 16 |
-| Flat timing into the tiles | every path from the root registers | every hop met: worst +103.4 ps (+154.6) and +82.6 ps (+107.2) setup slow, +32.4 ps (+31.7) and +24.7 ps (+34.3) hold fast | `make checks`, run 16 |
-| Skew through the hierarchy | at most 100 ps | 98.8 ps (73.5) and 57.2 ps (53.7) slow, 89.1 ps (57.7) and 61.1 ps (42.2) fast | `make checks`, run 16 |
-| Scan | chains of at most 2,000 flops | top 8 chains of 12,964 flops, longest 1,810, the ring's 299; all shift | `make checks`, run 16 |
-| SLVT share | at most 25% | top 13.3% (11.4%) and 18.3% (18.4%) | `make checks`, run 16 |
-| Resets | minimum lengths, alone and together, from a random start | four-state and random-start runs pass, each reset alone and both; with both, `rst_n` is released no earlier than `ring_rst_n`, and the holding register must stay zero until the bench's own update crosses | `make checks`, run 16 |
-| Static IR drop | 2.25% top | 1.68% (1.68%) and 1.79% (1.79%), worst rail | sign-off, run 16 |
-| Power, workload | none | 346.2 mW (345.4) and 363.4 mW (363.5), estimate | sign-off, run 16 |
-| pass_cycles | at most 6,600 | 6,366 at both grades | sign-off, run 16 |
-| Mutants and coverage | bars of the sign-off | 93.3% of all (96.7%) and 85% of control mutants at both grades; 99.3% of lines, 98.9% of branches | sign-off, run 16 |
-| Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 16 |
-| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level, and at each top on a second draw of 602 (`--seed 2`) | sign-off and second draws, run 16 |
-| Release bars | SIGNOFF PASS | not yet run | |
-| CI | about 20 minutes | 1,220 s, `./.ci/run` in a fresh clone of commit `0e14431`, alone | run 16 |
+| Ring values of a start command behind a waiting start | the holding register as it stood at the acceptance (interface, section 5) | `queued_start` passes; it fails on release 1.2's RTL, where the third start takes values that crossed after it | `make check-ring-values`, run 17 |
+| Ring updates while `rst_n` is low | taken by the rules of section 4.1, the last one in effect after `rst_n` (interface, section 4) | `reset_updates` (second update 139 to 159 ring cycles after the first) and `reset_spacing` (4, 7 and 8 cycles) pass; both fail on release 1.2's RTL | `make check-ring-values`, run 17 |
+| Compute clock, slow corner | 941 ps and 888 ps | setup slack +35.4 ps (+16.6 ps) and +49.9 ps (+24.6 ps) | sign-off, run 17 |
+| Hold, fast corner | 8 ps uncertainty | +9.3 ps (+5.4 ps) and +8.8 ps (+8.5 ps) | sign-off, run 17 |
+| Cells, top's own | 106,000 planned | synthesized 53,542 (53,270) and 53,950 (53,818), with 12,964 registers (12,795); placed 71,781 and 71,780 | sign-off, run 17 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +103.4 ps (+154.6) and +82.6 ps (+107.2) setup slow, +32.4 ps (+31.7) and +24.7 ps (+34.3) hold fast | `make checks`, run 17 |
+| Skew through the hierarchy | at most 100 ps | 98.8 ps (73.5) and 57.2 ps (53.7) slow, 89.1 ps (57.7) and 61.1 ps (42.2) fast | `make checks`, run 17 |
+| Scan | chains of at most 2,000 flops | top 8 chains of 12,964 flops, longest 1,810, the ring's 299; all shift | `make checks`, run 17 |
+| SLVT share | at most 25% | top 13.3% (11.4%) and 18.3% (18.4%) | `make checks`, run 17 |
+| Resets | minimum lengths, alone and together, from a random start | four-state and random-start runs pass, each reset alone and both; with both, `rst_n` is released no earlier than `ring_rst_n`, and the holding register must stay zero until the bench's own update crosses | `make checks`, run 17 |
+| Static IR drop | 2.25% top | 1.68% (1.68%) and 1.79% (1.79%), worst rail | sign-off, run 17 |
+| Power, workload | none | 346.2 mW (345.4) and 363.4 mW (363.5), estimate | sign-off, run 17 |
+| pass_cycles | at most 6,600 | 6,366 at both grades | sign-off, run 17 |
+| Mutants and coverage | bars of the sign-off | 93.3% of all (96.7%) and 85% of control mutants at both grades; 99.3% of lines, 98.9% of branches | sign-off, run 17 |
+| Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 17 |
+| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level, and at each top on a second draw of 602 (`--seed 2`) | sign-off and second draws, run 17 |
+| Release bars | SIGNOFF PASS | PASS at all five levels (28 at each tile, 31 at `ithaca_fpa_eco1`, 30 at the other tops), with the lock compared and every recorded figure equal to `runs/signoff.csv` to its rounding; the tiles' mutants by the top-level bench alone 90% of all and 75% of control | `make signoff SIGNOFF_FLAGS=--release`, run 17 |
+| Hand-off views | read-back checks pass, damaged views fail | every read-back check passes: timing within 0.30 and 0.74 ps (tile, top) of the sign-off at 941 ps and 0.22 and 0.26 ps at 888 ps, LEF pins against the GDS, layout, and the grade's top LEF 513 of 513 pins equal to the 941 ps top's; every damaged view fails | `make handoff`, `make handoff GRADE=1125mhz`, run 17 |
+| CI | about 20 minutes | 1,201 s on the landing of commit `d385507` | CI of the landing |
 
 ### Record tags (release 1.3, deferred, at commit `86f3b85`)
 
@@ -194,20 +195,14 @@ another run.
 
 ## Open items
 
-- The ring-value repair is not yet released: `signoff run --release` at
-  its levels (about 51 minutes each at the top, alone), the hand-off views
-  and their read-back checks on the new layouts, the release notes and a
-  tag are still to come. Run 16 signed off the five levels with `make
-  signoff-lanes` on the layouts of one `make signoff-layouts` in the same
-  build folder, so no single `make signoff` from an empty build folder
-  has yet passed at this RTL.
-- The record-tag ECO (release 1.3) does not apply to the re-laid-out tops:
+- The record-tag ECO (release 1.3) does not apply to the tops of release
+  1.2.1:
   `eco-tags-top` stops with FLW-0091 at `u_result_hub.output_count[0]`,
   whose hold select synthesis now maps to an AO32 cell with three select
   nets. The script, its patches and levels run at commit `86f3b85`;
   `make handoff ECO2=1` and `make checks ECO2=1` need its layout.
 - The 941 ps top's skew through the hierarchy rose from 73.5 to 98.8 ps
-  at the slow corner in run 16, against the limit of 100 ps (`make
+  at the slow corner in runs 16 and 17, against the limit of 100 ps (`make
   check-skew`); the sign-off's clock check passes.
 - The sign-off's mutation run leaves a survivor in the ring's new logic,
   `u_ring_segment.since_take[0]` stuck at 1 (survivor 16, table below).
@@ -244,11 +239,11 @@ another run.
   (release 1.1 +7.9 ps), lowest at `bc_rst` into `rst_q`; the top's
   predictor path +24.5 ps and the functional-mode scan port
   `scan_out[13]` +11.6 ps by the project's own timing (run 11,
-  section 3). The repaired tops of run 16 have +35.4 and +49.9 ps setup
-  and +9.3 and +8.8 ps hold at sign-off.
+  section 3). The tops of release 1.2.1 have +35.4 and +49.9 ps setup
+  and +9.3 and +8.8 ps hold at sign-off (run 17).
 - Global routing ends over the adjusted capacity on 9 edges of the
-  grade's top and on 3 edges of release 1.1's top in run 16 (6 and 2 in
-  releases 1.2 and 1.1), and on 1 edge of release 1.1's tile; the grade's
+  grade's top and on 3 edges of release 1.1's top in runs 16 and 17 (6
+  and 2 in releases 1.2 and 1.1), and on 1 edge of release 1.1's tile; the grade's
   tile has none. Detailed routing is clean at every level.
 - On the router's own extraction the hop from relay A 1 to relay B 1.0
   read 75 ps less slack than on the sign-off's in run 11's first build
@@ -260,7 +255,7 @@ another run.
 - Five mutants of the top and five of the tile survive the benches at
   both grades (the sign-off's bars are met at every level): the tile's as
   in run 10, the top's four of run 10 and one in the ring's new logic
-  (run 16). Under the interface's rules none shows at the top's ports
+  (runs 16 and 17). Under the interface's rules none shows at the top's ports
   but 16, and that one only as an outcome that the rules leave free, as
   read from the sign-off's mutated netlists and the RTL, with no proof run
   (table below).
@@ -283,15 +278,18 @@ another run.
   365 of 19,890 compare points (the multipliers' products) at release
   1.1 and 372 at the grade.
 - DRC samples 602 of the top's 3,009 windows in each draw. Two draws
-  passed at each repaired top in run 16 (and at the released tops in
-  runs 09, 10 and 12); no deck ran over the whole die.
+  passed at each top of release 1.2.1 in runs 16 and 17 (and at the
+  earlier released tops in runs 09, 10 and 12); no deck ran over the
+  whole die.
 - CI took 1,286 s on the landing of release 1.1, 86 s over its 20-minute
   aim, 972 s on the landing of release 1.2, in two streams, and 1,055 s
   and 1,067 s and 988 s on the landings of commits `5ddd2ce`, `d42a6a4`
   and `86f3b85`, with release 1.3's ECO levels (their syntheses, early
-  runs and bench). `./.ci/run` in a fresh clone of commit `0e14431`
-  with an empty build folder and HOME, alone on the machine, passed in
-  1,220 s, 20 s over the aim, the top's function run taking 1,214 s of it.
+  runs and bench). Without them and with the directed bench, `./.ci/run`
+  in a fresh clone of commit `0e14431` with an empty build folder and
+  HOME, alone on the machine, passed in 1,220 s, 20 s over the aim, the
+  top's function run taking 1,214 s of it, and CI took 1,201 s on the
+  landing of commit `d385507`.
 
 ## Surviving mutants
 
@@ -302,7 +300,7 @@ run 10, which catches 27 of 30 mutants over all modules
 (90%) and 18 of 20 in control logic (90%). At a release the sign-off
 counts the top-level bench alone, which catches 15 of 20 in control logic
 (75%) and also leaves mutants 99, 102 and 107 (open items). Those of the
-top come from the mutation runs of run 16, the same five at both grades:
+top come from the mutation runs of runs 16 and 17, the same five at both grades:
 four as in runs 08 to 15 (113 was numbered 112 there) and 16, in the
 ring's new logic. Each was judged from the sign-off's mutated netlist and
 the RTL. The datapath cases rest on scans
@@ -333,7 +331,7 @@ the pictures.
 | Command | What it does |
 |---|---|
 | `./.ci/run` | the test command: runs `make ci` |
-| `make signoff` | every level of release 1.1 and of the 1.125 GHz grade from the RTL to GDS, the sign-off of each level, the project checks of both grades' tops and release 1.1's top's second DRC draw; nothing else may run beside it, since two top-level sign-offs fill the machine's memory |
+| `make signoff` | every level of release 1.1 and of the 1.125 GHz grade from the RTL to GDS, the sign-off of each level, the project checks of both grades' tops and release 1.1's top's second DRC draw, with the release bars given `SIGNOFF_FLAGS=--release`; nothing else may run beside it, since two top-level sign-offs fill the machine's memory |
 | `make layout` | both levels from synthesis to GDS, tile first (`GRADE=1125mhz` for the grade) |
 | `make sim` | every testbench run, in the simulator and in Verilator |
 | `make checks` | the project's own checks, the directed ring-value bench among them (`GRADE=1125mhz` for the grade) |
