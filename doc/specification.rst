@@ -423,12 +423,18 @@ registers and the ring side of the handshake.
 Updates are written into the two shadows in turn, and a pointer names the
 one written last. An update crosses to ``clk`` by a four-phase request and
 acknowledge through two-flop synchronizers, and the pointer has a
-synchronizer of its own. The ``clk`` side copies the shadow that its
-synchronized pointer names into the holding register when the
-synchronized request rises, when the pointer changes while the request is
-up, and at the first edge after ``rst_n`` while a request waits, and then
-acknowledges. The acknowledge stays low while ``rst_n`` is low, so the
-request stays up. While a request waits unacknowledged, an update 8 or
+synchronizer of its own. An update raises the request and changes the
+pointer at the same ``ring_clk`` edge, and each of the two first stages
+takes the change at the first or the second ``clk`` edge after it, so the
+two synchronizers resolve at most one ``clk`` edge apart, in either order.
+The ``clk`` side copies the shadow that its synchronized pointer names
+into the holding register one ``clk`` edge after the synchronized request
+rises, at the first edge after ``rst_n`` while a request waits, and at
+each change of the synchronized pointer while the synchronized request is
+up, and acknowledges at the copy on the request. Each copy thus takes the
+shadow that the update behind it wrote, with the new values at most 6
+``clk`` cycles after the update's edge. The acknowledge stays low while
+``rst_n`` is low, so the request stays up. While a request waits unacknowledged, an update 8 or
 more ``ring_clk`` cycles after the last one taken is still taken, into the
 other shadow, and one fewer than 8 cycles after it is ignored, so neither
 shadow is written twice within 16 cycles. An update never writes

@@ -169,11 +169,16 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set ring_registers [all_registers -clock ring_clk]
 set clk_registers  [all_registers -clock clk]
 
-# The request and the name of the latest shadow reach clk through two-flop
-# synchronizers, and the shadow that the synchronized name gives is not
-# written for 8 or more ring_clk cycles. The bound of one clk period keeps
-# the shadows settled before the holding register copies one, and there is
-# no hold check across the crossing.
+# The request and the name of the latest shadow change at the same ring_clk
+# edge and reach clk through two-flop synchronizers of their own. The bound
+# of one clk period lets each first stage take the change at the first or
+# the second clk edge after it, so the two resolve at most one clk edge
+# apart, and the copy on a request waits one clk edge after the synchronized
+# request for the name to cross. The shadow that the synchronized name gives
+# was written at the edge that changed the name and is not written again
+# for 8 or more ring_clk cycles, and the same bound keeps it settled before
+# the holding register copies it. There is no hold check across the
+# crossing.
 set_max_delay -ignore_clock_latency $clk_period -from $ring_registers -to $clk_registers
 set_false_path -hold -from $ring_registers -to $clk_registers
 

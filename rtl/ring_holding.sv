@@ -14,6 +14,7 @@ module ring_holding (
 );
 
   logic request_synced;
+  logic request_delayed;
   logic request_seen;
   logic latest_synced;
   logic latest_previous;
@@ -31,7 +32,12 @@ module ring_holding (
     .data_out (latest_synced)
   );
 
+  // The request and latest change at the same ring_clk edge, and each first
+  // stage takes the change at the first or the second clk edge after it, so
+  // latest_synced has the new value by the edge after the one where
+  // request_synced rises. The copy on a request waits for that edge.
   always_ff @(posedge clk) begin
+    request_delayed <= request_synced;
     latest_previous <= latest_synced;
   end
 
@@ -40,13 +46,16 @@ module ring_holding (
     if (rst)
       request_seen <= 1'b0;
     else
-      request_seen <= request_synced;
+      request_seen <= request_delayed;
   end
 
-  // Copy on a new request, on the first edge after reset while one waits,
-  // and on each later update taken while it is up. The shadow that
-  // latest_synced names is not written again for 8 or more ring cycles.
-  assign copy = request_synced && (!request_seen || (latest_synced != latest_previous));
+  // Copy one edge after a new request is synchronized, at the first edge
+  // after reset while one waits, and on each change of latest_synced while
+  // the request is up. Each copy takes the shadow that latest_synced names,
+  // which is the one written by the update behind the copy and is not
+  // written again for 8 or more ring cycles.
+  assign copy = (request_delayed && !request_seen) ||
+                (request_synced && (latest_synced != latest_previous));
 
   always_ff @(posedge clk) begin
     if (rst)

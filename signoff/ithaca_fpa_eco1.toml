@@ -108,12 +108,12 @@ reason = "asynchronous reset inputs, each synchronized in its own domain"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_segment.request"]
-reason = "ring update request into the clk domain"
+reason = "ring update request into the clk domain; the copy on a request is made one clk edge after its synchronizer output rises, by when the pointer, changed at the same ring_clk edge, has crossed"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_segment.latest"]
-reason = "ring shadow that holds the latest update, into the clk domain"
+reason = "pointer to the shadow written last, into the clk domain; its first stage takes a change at most one clk edge apart from the request's, and a change while the synchronized request is up is a copy strobe of its own"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,7 +123,7 @@ reason = "acknowledge back into the ring domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_segment.shadow_a", "u_ring_segment.shadow_b"]
-reason = "two shadows written in turn; the clk side copies the one that the synchronized latest names, which no update writes for 8 or more ring_clk cycles"
+reason = "two shadows written in turn; each copy, strobed by the delayed request or by a pointer change, takes the one that the synchronized latest names, written at the edge that changed latest and not written again for 8 or more ring_clk cycles"
 
 # ----------------------------------------------------------------------------
 # Scan
