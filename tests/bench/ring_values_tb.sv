@@ -1,5 +1,6 @@
 // ============================================================================
-// ring_values_tb.sv   Ring values of queued starts and reset-time updates
+// ring_values_tb.sv   Ring values of queued starts, reset-time updates and
+//                     synchronizers that resolve apart
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -203,6 +204,56 @@ module ring_values_tb;
   always @(posedge ring_clk)
     ring_edge++;
 
+  // ==========================================================================
+  // Late synchronizer
+  // ==========================================================================
+
+  // +late=request or +late=latest makes the first stage of that clk-side
+  // synchronizer take every change one clk edge late, as a first stage that
+  // resolves late would: just after the edge that takes a change, the stage
+  // is forced back to its old value until before the next edge, which takes
+  // the change again. The other synchronizer takes each change at once.
+  string late_sync;
+  int    late_changes;
+  logic  request_stage_kept;
+  logic  latest_stage_kept;
+  bit    request_stage_held;
+  bit    latest_stage_held;
+
+  always @(posedge clk) begin
+    #0.05;
+    if (late_sync == "request") begin
+      if (!request_stage_held &&
+          u_dut.u_ring_holding.u_request_sync.first_stage !== request_stage_kept) begin
+        force u_dut.u_ring_holding.u_request_sync.first_stage = request_stage_kept;
+        request_stage_held = 1'b1;
+        late_changes++;
+        #0.3;
+        release u_dut.u_ring_holding.u_request_sync.first_stage;
+      end else begin
+        request_stage_held = 1'b0;
+        request_stage_kept = u_dut.u_ring_holding.u_request_sync.first_stage;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #0.05;
+    if (late_sync == "latest") begin
+      if (!latest_stage_held &&
+          u_dut.u_ring_holding.u_latest_sync.first_stage !== latest_stage_kept) begin
+        force u_dut.u_ring_holding.u_latest_sync.first_stage = latest_stage_kept;
+        latest_stage_held = 1'b1;
+        late_changes++;
+        #0.3;
+        release u_dut.u_ring_holding.u_latest_sync.first_stage;
+      end else begin
+        latest_stage_held = 1'b0;
+        latest_stage_kept = u_dut.u_ring_holding.u_latest_sync.first_stage;
+      end
+    end
+  end
+
   // Holding register from edge HOLD_EDGE after rst_n up to the start
   bit          holding_watch;
   logic [79:0] holding_expect;
@@ -324,7 +375,9 @@ module ring_values_tb;
   // ==========================================================================
 
   int  update_edge;
+  int  update_clk_edge;
   real update_time;
+  real update_due;
   bit  update_in_reset;
 
   // Called 1 ns after a ring_clk edge. Bit 0 enters first, and the update
@@ -342,8 +395,10 @@ module ring_values_tb;
       fault($sformatf("segment %h after the shifts, expected %h", u_dut.u_ring_segment.segment, value));
 
     ring_update = 1'b1;
+    update_due  = $realtime + 2.0 * RING_HALF - 1.0;
     @(posedge ring_clk);
     update_time     = $realtime;
+    update_clk_edge = clk_edge;
     update_in_reset = (rst_n === 1'b0);
     #1.0;
     ring_update = 1'b0;
@@ -667,6 +722,307 @@ module ring_values_tb;
   endtask
 
   // ==========================================================================
+  // Case sync_order
+  // ==========================================================================
+
+  // The first crossing after a reset, with one clk-side synchronizer taking
+  // each change one clk edge after the other (+late). After +reset=alone
+  // (rst_n alone) and +reset=both (both resets, rst_n released after
+  // ring_rst_n), values V0 have crossed before the reset. Then two sweeps:
+  //   start:   V1 is updated after the reset, and a start command is
+  //            accepted at clk edge d after the update's ring_clk edge, for
+  //            d = 1 to 8;
+  //   release: V1 is updated while rst_n is low, and rst_n is released so
+  //            that the first edge out of reset is clk edge k after the
+  //            update's edge, for k = 3 to 8. A start command is accepted at
+  //            the next edge, the first that can accept one.
+  // With +reset=power, one round of the start sweep runs right after
+  // power-up, at d = +offset. Each pass and the holding register must have
+  // zero or V1, never V0 or power-up contents, and V1 from clk edge 6 after
+  // the update's edge: the holding register from edge 5, so that a start
+  // command accepted at edge 6 or later gets V1.
+  localparam int SYNC_FIELDS     = 24;
+  localparam int SYNC_TAKE_LIMIT = 400;
+  localparam int SYNC_NEW_EDGE   = 6;
+
+  string       sync_reset;
+  logic [79:0] sync_old;
+  logic [79:0] sync_new;
+  bit          sync_watch;
+  int          sync_holding_faults;
+  int          sync_copy_edge;
+  int          sync_first_new_edge;
+  string       sync_round;
+  string       sync_old_name;
+
+  // Holding register during a round. sync_copy_edge is the first edge after
+  // the update's edge from which the holding register must be V1.
+  always @(posedge clk) begin
+    logic [79:0] holding;
+
+    #0.1;
+    holding = u_dut.u_ring_holding.holding;
+    if (sync_watch) begin
+      if (holding === sync_new && sync_first_new_edge < 0)
+        sync_first_new_edge = clk_edge - update_clk_edge;
+      if (holding !== '0 && holding !== sync_new) begin
+        sync_holding_faults++;
+        if (sync_holding_faults <= 3)
+          fault($sformatf("%s: holding register %s at clk edge %0d after the update%s, expected zero or V1",
+                          sync_round, ring_text(holding), clk_edge - update_clk_edge,
+                          holding === sync_old ? sync_old_name : ""));
+      end else if (update_clk_edge > 0 && clk_edge - update_clk_edge >= sync_copy_edge &&
+                   holding !== sync_new) begin
+        sync_holding_faults++;
+        if (sync_holding_faults <= 3)
+          fault($sformatf("%s: holding register %s at clk edge %0d after the update, expected V1 from edge %0d",
+                          sync_round, ring_text(holding), clk_edge - update_clk_edge, sync_copy_edge));
+      end
+    end
+  end
+
+  // Starts a round's watch of the holding register
+  task automatic sync_watch_start(input string name, input logic [127:0] value);
+    sync_round          = name;
+    sync_new            = value[79:0];
+    update_clk_edge     = 0;
+    sync_copy_edge      = SYNC_NEW_EDGE - 1;
+    sync_first_new_edge = -1;
+    sync_holding_faults = 0;
+    sync_watch          = 1'b1;
+  endtask
+
+  // Resets of a round, 16 ring_clk cycles after the last update, so that
+  // its handshake has ended: rst_n alone for 8 clk cycles, or both, with
+  // rst_n released 2 clk edges after ring_rst_n. rst_n stays low if
+  // keep_low.
+  task automatic sync_reset_apply(input bit keep_low);
+    repeat (16) @(posedge ring_clk);
+    if (u_dut.u_ring_segment.request !== 1'b0 || u_dut.u_ring_holding.acknowledge !== 1'b0)
+      fault($sformatf("%s: handshake not ended before the reset", sync_round));
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    if (sync_reset == "both") begin
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1'b0;
+      repeat (6) @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1'b1;
+      repeat (2) @(posedge clk);
+      #0.2;
+    end else begin
+      repeat (8) @(posedge clk);
+      #0.2;
+    end
+    if (!keep_low)
+      rst_n = 1'b1;
+  endtask
+
+  // Start command offered so that it is accepted at clk edge d after the
+  // update's ring_clk edge, which is update_due
+  task automatic sync_start_at(input int d);
+    int after;
+    after = 0;
+    wait (ring_update === 1'b1);
+    forever begin
+      @(posedge clk);
+      if ($realtime > update_due)
+        after++;
+      if ((d == 1 && $realtime < update_due && $realtime + 2.0 * CLK_HALF > update_due) ||
+          (d > 1 && after == d - 1))
+        break;
+    end
+    #0.2;
+    takes = 0;
+    send(start_beat(1'b0, 0, ENTRIES, SYNC_FIELDS), 1'b1);
+  endtask
+
+  // The pass of the round's start command: zero or V1, and V1 if the
+  // command was accepted at edge 6 or later
+  task automatic sync_check_pass(input int accepted);
+    int waited;
+    waited = 0;
+    while (takes == 0 && waited < SYNC_TAKE_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.2;
+    if (takes == 0) begin
+      fault($sformatf("%s: no pass started in %0d cycles", sync_round, SYNC_TAKE_LIMIT));
+    end else begin
+      $display("ring_values_tb: %s: start accepted at clk edge %0d after the update, pass takes %s, holding V1 from edge %0d",
+               sync_round, accepted, take_ring[0] === sync_new ? "V1" : (take_ring[0] === '0 ? "zero" : "other"),
+               sync_first_new_edge);
+      if (take_ring[0] !== '0 && take_ring[0] !== sync_new)
+        fault($sformatf("%s: pass takes ring values %s%s, expected zero or V1 %s", sync_round,
+                        ring_text(take_ring[0]), take_ring[0] === sync_old ? sync_old_name : "",
+                        ring_text(sync_new)));
+      else if (accepted >= SYNC_NEW_EDGE && take_ring[0] !== sync_new)
+        fault($sformatf("%s: start accepted at clk edge %0d after the update takes %s, expected V1 %s",
+                        sync_round, accepted, ring_text(take_ring[0]), ring_text(sync_new)));
+    end
+  endtask
+
+  // Start sweep: V1 updated after the reset, start at edge d
+  task automatic sync_start_round(input int d, input logic [127:0] value);
+    int accepted;
+
+    sync_reset_apply(1'b0);
+    wait (release_edge == 2);
+    sync_watch_start($sformatf("%s reset, start at d = %0d", sync_reset, d), value);
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    fork
+      ring_load(value);
+      sync_start_at(d);
+    join
+    accepted = beat_edge - update_clk_edge;
+    if (update_in_reset)
+      fault($sformatf("%s: update sampled with rst_n low", sync_round));
+    if (accepted != d)
+      fault($sformatf("%s: start accepted at clk edge %0d after the update, expected %0d", sync_round, accepted, d));
+    sync_check_pass(accepted);
+    repeat (10) @(posedge clk);
+    sync_watch = 1'b0;
+  endtask
+
+  // Release sweep: V1 updated while rst_n is low, first edge out of reset
+  // at edge k after the update's edge
+  task automatic sync_release_round(input int k, input logic [127:0] value);
+    int accepted;
+    int out_edge;
+    int after;
+
+    sync_reset_apply(1'b1);
+    sync_watch_start($sformatf("%s reset, first edge out of reset at k = %0d", sync_reset, k), value);
+    sync_copy_edge = (k > SYNC_NEW_EDGE - 1) ? k : SYNC_NEW_EDGE - 1;
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    fork
+      ring_load(value);
+      begin
+        // rst_n is first sampled high at edge k - 2, the first edge out of
+        // reset is edge k (interface, section 6)
+        after = 0;
+        wait (ring_update === 1'b1);
+        forever begin
+          @(posedge clk);
+          if ($realtime > update_due)
+            after++;
+          if (after == k - 3)
+            break;
+        end
+        #0.2;
+        if (k == 3 && $realtime < update_due)
+          #(update_due - $realtime + 0.05);
+        rst_n = 1'b1;
+      end
+    join
+    if (!update_in_reset)
+      fault($sformatf("%s: update sampled with rst_n high", sync_round));
+    wait (release_edge == 2);
+    out_edge = clk_edge - update_clk_edge;
+    if (out_edge != k)
+      fault($sformatf("%s: first edge out of reset at clk edge %0d after the update, expected %0d",
+                      sync_round, out_edge, k));
+    #0.2;
+    takes = 0;
+    send(start_beat(1'b0, 0, ENTRIES, SYNC_FIELDS), 1'b1);
+    accepted = beat_edge - update_clk_edge;
+    if (accepted != out_edge + 1)
+      fault($sformatf("%s: start accepted at clk edge %0d after the update, expected %0d", sync_round,
+                      accepted, out_edge + 1));
+    sync_check_pass(accepted);
+    repeat (10) @(posedge clk);
+    sync_watch = 1'b0;
+  endtask
+
+  function automatic logic [127:0] sync_value(input int round);
+    return {48'd0, 8'h3a, 8'hec, 32'h4000_7000 + 32'(round), 32'h38d1_b717 ^ 32'(round << 4)};
+  endfunction
+
+  task automatic sync_order();
+    int round;
+    int offset;
+
+    if (!$value$plusargs("late=%s", late_sync))
+      late_sync = "none";
+    if (!$value$plusargs("reset=%s", sync_reset))
+      sync_reset = "alone";
+    if (late_sync != "none" && late_sync != "request" && late_sync != "latest")
+      fault({"unknown late synchronizer ", late_sync});
+    if (sync_reset != "alone" && sync_reset != "both" && sync_reset != "power")
+      fault({"unknown reset ", sync_reset});
+    $display("ring_values_tb: sync_order, late synchronizer %s, reset %s", late_sync, sync_reset);
+    late_changes  = 0;
+    round         = 0;
+    sync_old_name = (sync_reset == "power") ? " (power-up contents of shadow a)" : " (V0, from before the reset)";
+
+    if (sync_reset == "power") begin
+      // Power-up: both resets from the start state, rows and lists written,
+      // then V1 at the first update
+      if (!$value$plusargs("offset=%d", offset))
+        offset = 4;
+      watchdog_ns = 20000.0;
+      sync_old    = u_dut.u_ring_segment.shadow_a;
+      rst_n       = 1'b0;
+      ring_rst_n  = 1'b0;
+      wr_valid    = 1'b0;
+      wr_data     = '0;
+      wr_last     = 1'b0;
+      res_ready   = 1'b1;
+      ring_in     = 1'b0;
+      ring_shift  = 1'b0;
+      ring_update = 1'b0;
+      scan_en     = 1'b0;
+      scan_in     = '0;
+      repeat (6) @(posedge ring_clk);
+      #1.0;
+      ring_rst_n = 1'b1;
+      repeat (2) @(posedge clk);
+      #0.2;
+      rst_n = 1'b1;
+      wait (release_edge == 2);
+      #0.2;
+      write_rows();
+      write_list(1'b0);
+      sync_watch_start($sformatf("power-up, start at d = %0d", offset), sync_value(0));
+      @(posedge ring_clk);
+      #1.0;
+      fork
+        ring_load(sync_value(0));
+        sync_start_at(offset);
+      join
+      if (beat_edge - update_clk_edge != offset)
+        fault($sformatf("%s: start accepted at clk edge %0d after the update, expected %0d", sync_round,
+                        beat_edge - update_clk_edge, offset));
+      sync_check_pass(beat_edge - update_clk_edge);
+      repeat (10) @(posedge clk);
+      sync_watch = 1'b0;
+    end else begin
+      watchdog_ns = 20000.0 + 4000.0 * 14;
+      power_up(RING_A);
+      sync_old = RING_A[79:0];
+      for (int d = 1; d <= 8; d++) begin
+        round++;
+        sync_start_round(d, sync_value(round));
+        sync_old = sync_new;
+      end
+      for (int k = 3; k <= 8; k++) begin
+        round++;
+        sync_release_round(k, sync_value(round));
+        sync_old = sync_new;
+      end
+    end
+
+    if (late_sync != "none" && late_changes == 0)
+      fault({"the late synchronizer ", late_sync, " took no change"});
+    $display("ring_values_tb: %0d changes taken one edge late", late_changes);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -684,6 +1040,8 @@ module ring_values_tb;
     passes_ended     = 0;
     ready_watch      = 1'b0;
     holding_watch    = 1'b0;
+    sync_watch       = 1'b0;
+    late_sync        = "none";
     if (!$value$plusargs("test=%s", test))
       test = "queued_start";
     if (!$value$plusargs("seed=%d", seed))
@@ -702,6 +1060,8 @@ module ring_values_tb;
       reset_updates();
     end else if (test == "reset_spacing") begin
       reset_spacing();
+    end else if (test == "sync_order") begin
+      sync_order();
     end else begin
       fault({"unknown test ", test});
     end
