@@ -168,6 +168,15 @@ check-reset-random: $(if $(CHECK_ECO2),eco-source)
 
 RING_VALUES_CASES := queued_start reset_updates reset_spacing
 
+# Case sync_order, synchronizers that resolve apart: RESET-LATE[-D[-drawn]].
+# Each reset with no clk-side synchronizer late, the request's late and the
+# pointer's late; and the first crossing after power-up at each start
+# offset D with either one late, from the four-state start and, with the
+# pointer's late, from a drawn start state.
+RING_SYNC_RUNS := $(foreach reset,alone both,$(foreach late,none request latest,$(reset)-$(late))) \
+                  $(foreach late,request latest,$(foreach d,1 2 3 4 5 6 7 8,power-$(late)-$(d))) \
+                  $(foreach d,1 2 3 4 5 6 7 8,power-latest-$(d)-drawn)
+
 check-ring-values: $(if $(CHECK_ECO2),eco-source)
 	@mkdir -p $(CHECK_DIR)/ring_values
 	@status=0; for test in $(RING_VALUES_CASES); do \
@@ -178,6 +187,20 @@ check-ring-values: $(if $(CHECK_ECO2),eco-source)
 	    echo "ring_values $$test: PASS"; \
 	  else \
 	    grep -h "FAULT\|RING VALUES\|ERROR" $$log | head -5; echo "ring_values $$test: FAIL"; status=1; \
+	  fi; \
+	done; \
+	for run in $(RING_SYNC_RUNS); do \
+	  set -- $$(echo $$run | tr '-' ' '); \
+	  args="+reset=$$1 +late=$$2"; \
+	  if [ -n "$$3" ]; then args="$$args +offset=$$3"; fi; \
+	  if [ "$$4" = drawn ]; then args="--two-state=random:$(SIM_SEED) --two-state-module ithaca_fpa --two-state-no-assert $$args"; fi; \
+	  log=$(CHECK_LOGS)/ring_values/sync_order-$$run.log; \
+	  ( cd $(CHECK_BENCH) && $(CHECK_PIN) $(CHECK_SIM) --top ring_values_tb --seed $(SIM_SEED) --threads $(CHECK_THREADS) \
+	    +test=sync_order $$args $(TOP_RTL) $(wildcard tb/models/*.sv) $(CURDIR)/tests/bench/ring_values_tb.sv ) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "RING VALUES PASS sync_order" $$log; then \
+	    echo "ring_values sync_order $$run: PASS"; \
+	  else \
+	    grep -h "FAULT\|RING VALUES\|ERROR" $$log | head -5; echo "ring_values sync_order $$run: FAIL"; status=1; \
 	  fi; \
 	done; exit $$status
 
