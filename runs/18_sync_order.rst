@@ -166,6 +166,12 @@ release 1.2.1 recorded them; each top's own power here plus 12 times its
 tile's recorded power comes to within 0.1% and 0.3% of them. The release
 run's record check compares every row (run 19).
 
+The record-tag ECO (release 1.3, deferred) was tried on the new 941 ps
+pin-stage top (``make eco-tags-top ECO2_THREADS=1``, 13:20). Its script
+stops as on release 1.2.1's tops, with FLW-0091 at
+``u_result_hub.output_count[3]`` (three select nets at its AO32 hold
+cell, two expected; ``runs/excerpts/eco_tags_run18.txt``).
+
 6. Not run
 ==========
 
