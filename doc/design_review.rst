@@ -44,7 +44,10 @@ R3     Drains issued against present free space  medium    Credits reserved at d
 R4     A start just after ``ring_update`` uses   medium    The holding register is copied at   Bench run ``ring_window`` (starts from 3
        the old time with no sign                           once, and the interface gives the   clk cycles before to 8 clk cycles after
                                                            window                              the ``ring_clk`` edge that samples the
-                                                                                               update)
+                                                                                               update), and the directed bench's case
+                                                                                               ``sync_order``: the same window after
+                                                                                               each reset, with either synchronizer
+                                                                                               one clk edge late
 R5     The nearest-size rule can pick an odd     high      ``TILES`` is 12, 14 or 16, and      No test of the project. The guard in the
        tile count                                          elaboration fails otherwise         top's RTL stops elaboration at ``TILES``
                                                                                                = 15 (seen once in the linter), and the

@@ -1,15 +1,117 @@
 .. ===========================================================================
-.. release.rst   Ithaca-FPA releases 1.2.1, 1.2, 1.1 and 1.0
+.. release.rst   Ithaca-FPA releases 1.2.2, 1.2.1, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==========================
 Ithaca-FPA releases
 ==========================
 
-1. Release 1.2.1
+1. Release 1.2.2
 ================
 
 1.1 Change
+----------
+
+Release 1.2.2 repairs a fault in the crossing of the ring values to
+``clk``, at both grades. In release 1.2.1 the update request and the
+pointer to the shadow written last change at the same ``ring_clk`` edge
+and cross through two synchronizers of their own. Where the request's
+synchronizer took the change one ``clk`` edge before the pointer's, the
+holding register took the shadow of the update before for one cycle.
+After ``rst_n``, after both resets and after power-up that shadow holds
+the values from before the reset or its power-up contents, and a start
+command accepted in that cycle kept them for its whole pass, with no
+error reported, where the interface gives zero or the new values
+(Ithaca-FPA interface, sections 4, 4.1 and 6). The same could happen at
+the first edge after ``rst_n`` while a request waited.
+
+The ``clk`` side now makes the copy on a request one ``clk`` edge after
+the synchronized request rises, by when the pointer has crossed, so each
+copy takes the shadow that the update behind it wrote, in whichever order
+the synchronizers resolve (Ithaca-FPA specification, section 7). A start
+command accepted 6 or more ``clk`` cycles after an update still takes
+its values, and every other ring rule, port, cycle timing of both
+streams, the outline, floorplan, pins and supply grid are those of
+release 1.2.1. The tiles of both grades are unchanged. The top gains one
+register, so both grades' tops were synthesized and laid out again by
+the release's flow, and release 1.1's pin stage (``ithaca_fpa_eco1``)
+and the grade's run on the new tops as before. Record tags (release 1.3)
+are not part of this release.
+
+1.2 Build and sign-off
+----------------------
+
+The release's layouts are built from commit ``3ad5f12`` by ``make
+signoff-layouts`` in a build folder emptied first (run 18). ``make
+signoff-lanes SIGNOFF_FLAGS=--release`` on those layouts, at commit
+``008d80e``, which adds the renewed record of the tops' figures (run 19),
+gives SIGNOFF PASS at ``fpa_tile``, ``ithaca_fpa_eco1``, ``ithaca_fpa``,
+``fpa_tile_1125mhz`` and ``ithaca_fpa_1125mhz``, with every project check
+of both grades passing and a second DRC draw of release 1.1's top
+passing. The release commit, tagged ``v1.2.2``, changes only documents
+and run records against commit ``008d80e``.
+
+1.3 Views and figures
+---------------------
+
+``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
+each grade from run 18's layouts, as for release 1.2.1, with manifests
+that name commit ``008d80e`` and the source levels. In run 19 every
+read-back check passed: timing within 0.30 ps (tile) and 1.29 ps (top)
+of the sign-off at 941 ps and within 0.22 ps and 0.50 ps at 888 ps
+(tolerance 3 ps), the LEF pins against the GDS, the layout, and the
+grade's top LEF against that of release 1.1's grade, 513 of 513 pins
+equal. Each check failed on its damaged view.
+
+The main figures are given in the following table, for release 1.1's
+grade (941 ps) and the 1.125 GHz grade (888 ps).
+
+==============================  ==================  ==========  ==========
+Figure                          Specification       941 ps,     888 ps,
+                                                    run 19      run 19
+==============================  ==================  ==========  ==========
+First crossing after a reset,   zero or the new     pass        pass
+synchronizers a ``clk`` edge    values, the new
+apart                           from edge 6
+Setup slack, slow corner, top   at least 0          +22.0 ps    +46.5 ps
+Setup slack, slow corner, tile  at least 0          +30.5 ps    +33.7 ps
+Hold slack, fast corner, top    at least 0          +4.8 ps     +6.8 ps
+Hold slack, fast corner, tile   at least 0          +7.9 ps     +4.3 ps
+Skew through the hierarchy      at most 100 ps      75.6 ps     69.7 ps
+Static IR drop, top, worst      2.25% share         1.68%       1.79%
+rail
+Registers, top's own            none                12,965      12,965
+SLVT share, top                 at most 25%         11.4%       18.4%
+pass_cycles                     at most 6,600       6,366       6,366
+Power, workload                 none                346 mW,     365 mW,
+                                                    estimate    estimate
+Sign-off and release bars,      SIGNOFF PASS        PASS        PASS
+every level
+==============================  ==================  ==========  ==========
+
+The first row is the directed bench's case ``sync_order`` (``make
+check-ring-values``), which fails on the RTL of release 1.2.1 in 18 of
+its 30 runs. The tiles' figures are release 1.2's.
+
+1.4 Open items
+--------------
+
+The 941 ps top's margins are thinner than release 1.2.1's: +22.0 ps setup
+and +4.8 ps hold at sign-off (release 1.2.1: +35.4 and +9.3 ps), since the
+new layout's hold repair put more buffers on the result stream's
+outputs. The skew through the hierarchy of the 941 ps top is down to
+75.6 ps at the slow corner (release 1.2.1: 98.8 ps). No bench of the
+sign-off can catch the mutant that would undo the repair, since its
+synchronizers resolve together, and the sign-off's draw holds none; the
+directed bench's case ``sync_order`` fails on release 1.2.1's RTL, but
+was not run on such a mutant. The other
+open items of release 1.2.1 stand (Ithaca-FPA integration notes, section
+11).
+
+2. Release 1.2.1
+================
+
+2.1 Change
 ----------
 
 Release 1.2.1 repairs two faults in the ring values (softening, system
@@ -37,7 +139,7 @@ and release 1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on
 the new tops as before. Record tags (release 1.3) are not part of this
 release.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The release's layouts are built from commit ``d385507``: one ``make
@@ -50,7 +152,7 @@ grade's top, run after it on the same build, passes too. The release commit,
 tagged ``v1.2.1``, changes only documents and run records against
 commit ``d385507``.
 
-1.3 Views and figures
+2.3 Views and figures
 ---------------------
 
 ``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
@@ -94,7 +196,7 @@ The ring-value rows are the directed bench's cases (``make
 check-ring-values``), which fail on the RTL of release 1.2. The tiles'
 figures are release 1.2's.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The skew through the hierarchy of the 941 ps top is 98.8 ps at the slow
@@ -106,10 +208,10 @@ catches it. The record-tag ECO of release 1.3 does not apply to the new
 tops. The other open items of release 1.2 stand (Ithaca-FPA integration
 notes, section 11).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 adds a second speed grade of the same design, with the compute
@@ -128,7 +230,7 @@ release's flow settings, and by keeping the release's tile outline (run
 pins reach the notch's edges by the same pin stage as release 1.1's, run
 on the grade's routed top.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The grade's layout is built from commit ``240a4cf``: one ``make signoff``
@@ -145,7 +247,7 @@ Release 1.1's layouts and record figures came out as in run 10. The
 release commit, tagged ``v1.2``, changes only documents, run records,
 CI and the hand-off scripts against commit ``240a4cf``.
 
-2.3 Views and figures
+3.3 Views and figures
 ---------------------
 
 ``make handoff GRADE=1125mhz`` builds the grade's views into
@@ -175,7 +277,7 @@ Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ======================
 
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The grade's tile holds +4.3 ps at the fast corner against release 1.1's
@@ -185,10 +287,10 @@ signoff`` that passed in full: release 1.0's top was not signed off
 again in it. The other open items of release 1.1 stand for both grades
 (Ithaca-FPA integration notes, section 11).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 puts the top's 390 stream pins on the notch's edges. The write
@@ -209,7 +311,7 @@ specification, section 6.4), and a tile-level bench checks them at the
 tile's own pins. As an extra bench of the tile's sign-off it catches the
 three tile mutants that showed only there.
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The release's layout is built from commit ``ff91d1b``: one
@@ -221,7 +323,7 @@ The release's layout is built from commit ``ff91d1b``: one
 ``v1.1``, changes only documents and run records against commit
 ``ff91d1b``.
 
-3.3 Views and figures
+4.3 Views and figures
 ---------------------
 
 ``make handoff`` builds the top's views from the ECO database and the
@@ -260,7 +362,7 @@ Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
 Release bars, ECO               SIGNOFF PASS            SIGNOFF PASS
 ==============================  ======================  ====================
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The open items of release 1.0 stand but the pin check: thin margins at
@@ -271,10 +373,10 @@ bench for mutants and coverage but not at a release, so a release judges
 the tile's mutants by the top-level bench alone. The full list is in the
 integration notes (Ithaca-FPA integration notes, section 11).
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
@@ -290,7 +392,7 @@ none of the layout's inputs. Its hand-off views were built on run 08's
 layout with the hand-off scripts of commit ``0f82fc7``, which are the
 release commit's, and their manifests name that commit.
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make handoff`` builds every view of both levels from their final
@@ -326,7 +428,7 @@ checks fails on a damaged copy of a view (a SPEF with tripled
 capacitances, a LEF pin moved off its place, a DEF with a tile moved),
 as ``make handoff-check-damaged`` shows.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures are given in the following table. They come from run
@@ -350,7 +452,7 @@ Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand
