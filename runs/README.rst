@@ -32,7 +32,12 @@ the same figures as run 14. Run 16 lays out both grades' tops again with
 the ring-value repair; its routed rows give the flow's own slack after
 the ECO stage, and its sign-off rows come from ``make signoff-lanes`` on
 those layouts. Run 17 is the clean run of release 1.2.1 with the release
-bars at every level; its layouts equal run 16's byte for byte.
+bars at every level; its layouts equal run 16's byte for byte. Run 18
+lays out both grades' tops again with the synchronizer-order mend, from
+an empty build folder; its routed rows give the flow's own slack after
+the ECO stage, and its sign-off rows the sign-off's slack check alone.
+Run 19 is release 1.2.2's ``make signoff-lanes`` with the release bars on
+run 18's layouts.
 
 The runs are listed in the following table.
 
@@ -107,4 +112,13 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 17   top ECO, release bars, cl   d385507      +35.4     0          +9.3      n/a       pass   10,450
 17   top 888, release bars, cl   d385507      +49.9     0          +8.8      n/a       pass   10,448
 17   top, release bars, clean    d385507      +35.4     0          +9.3      n/a       pass   10,450
+18   top, routed (flow)          3ad5f12      +0.8      0          +3.2      6 edges   0      n/a
+18   top 888, routed (flow)      3ad5f12      +38.3     0          +8.0      3 edges   0      n/a
+18   top, sign-off slack         3ad5f12      +22.0     0          +4.8      n/a       n/a    10,811
+18   top 888, sign-off slack     3ad5f12      +46.5     0          +6.8      n/a       n/a    10,619
+19   tile, release bars          008d80e      +30.5     0          +7.9      n/a       pass   5,409
+19   tile 888, release bars      008d80e      +33.7     0          +4.3      n/a       pass   5,433
+19   top ECO, release bars       008d80e      +22.0     0          +4.8      n/a       pass   10,811
+19   top 888, release bars       008d80e      +46.5     0          +6.8      n/a       pass   10,619
+19   top, release bars           008d80e      +22.0     0          +4.8      n/a       pass   10,811
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
