@@ -174,7 +174,11 @@ set clk_registers  [all_registers -clock clk]
 # of one clk period lets each first stage take the change at the first or
 # the second clk edge after it, so the two resolve at most one clk edge
 # apart, and the copy on a request waits one clk edge after the synchronized
-# request for the name to cross. The shadow that the synchronized name gives
+# request for the name to cross. A request that waits while rst_n is low is
+# copied at the second clk edge after reset: a name changed while rst_n was
+# low is taken by its first stage no later than the edge after the one at
+# which the reset synchronizer takes rst_n high, and has crossed by the
+# first edge after reset. The shadow that the synchronized name gives
 # was written at the edge that changed the name and is not written again
 # for 8 or more ring_clk cycles, and the same bound keeps it settled before
 # the holding register copies it. There is no hold check across the

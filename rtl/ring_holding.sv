@@ -16,6 +16,7 @@ module ring_holding (
   logic request_synced;
   logic request_delayed;
   logic request_seen;
+  logic awake;
   logic latest_synced;
   logic latest_previous;
   logic copy;
@@ -32,29 +33,37 @@ module ring_holding (
     .data_out (latest_synced)
   );
 
-  // The request and latest change at the same ring_clk edge, and each first
-  // stage takes the change at the first or the second clk edge after it, so
+  // Each first stage takes a change at the first or the second clk edge
+  // after it. The request and latest change at the same ring_clk edge, so
   // latest_synced has the new value by the edge after the one where
-  // request_synced rises. The copy on a request waits for that edge.
+  // request_synced rises, and the copy on a request waits for that edge.
   always_ff @(posedge clk) begin
     request_delayed <= request_synced;
     latest_previous <= latest_synced;
   end
 
-  // The acknowledge stays low in reset, so a request taken then stays up
+  // The acknowledge stays low in reset, so a request taken then stays up.
+  // A change of latest made while rst_n is low is taken by its first stage
+  // no later than the edge after the one at which the reset synchronizer
+  // takes rst_n high, so latest_synced has it from the first edge after
+  // reset on. awake is low at that edge, and the copy for a request that
+  // waits is made at the second.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      awake        <= 1'b0;
       request_seen <= 1'b0;
-    else
-      request_seen <= request_delayed;
+    end else begin
+      awake        <= 1'b1;
+      request_seen <= request_delayed && awake;
+    end
   end
 
-  // Copy one edge after a new request is synchronized, at the first edge
+  // Copy one edge after a new request is synchronized, at the second edge
   // after reset while one waits, and on each change of latest_synced while
   // the request is up. Each copy takes the shadow that latest_synced names,
   // which is the one written by the update behind the copy and is not
   // written again for 8 or more ring cycles.
-  assign copy = (request_delayed && !request_seen) ||
+  assign copy = (request_delayed && awake && !request_seen) ||
                 (request_synced && (latest_synced != latest_previous));
 
   always_ff @(posedge clk) begin
