@@ -108,12 +108,12 @@ reason = "asynchronous reset inputs, each synchronized in its own domain"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_segment.request"]
-reason = "ring update request into the clk domain; the copy on a request is made one clk edge after its synchronizer output rises, by when the pointer, changed at the same ring_clk edge, has crossed"
+reason = "ring update request into the clk domain; the copy on a request is made one clk edge after its synchronizer output rises, by when the pointer, changed at the same ring_clk edge, has crossed, and the copy for a request that waits through rst_n at the second clk edge after reset, by when a pointer changed while rst_n was low has crossed"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_segment.latest"]
-reason = "pointer to the shadow written last, into the clk domain; its first stage takes a change at most one clk edge apart from the request's, and a change while the synchronized request is up is a copy strobe of its own"
+reason = "pointer to the shadow written last, into the clk domain; its first stage takes a change at most one clk edge apart from the request's, and a change made while rst_n is low no later than the edge after the one at which the reset synchronizer takes rst_n high; a change while the synchronized request is up is a copy strobe of its own"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,7 +123,7 @@ reason = "acknowledge back into the ring domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_segment.shadow_a", "u_ring_segment.shadow_b"]
-reason = "two shadows written in turn; each copy, strobed by the delayed request or by a pointer change, takes the one that the synchronized latest names, written at the edge that changed latest and not written again for 8 or more ring_clk cycles"
+reason = "two shadows written in turn; each copy, strobed by the delayed request, by the second clk edge after reset while a request waits or by a pointer change, takes the one that the synchronized latest names, written at the edge that changed latest and not written again for 8 or more ring_clk cycles"
 
 # ----------------------------------------------------------------------------
 # Scan
