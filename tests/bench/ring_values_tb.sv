@@ -735,12 +735,21 @@ module ring_values_tb;
   //   release: V1 is updated while rst_n is low, and rst_n is released so
   //            that the first edge out of reset is clk edge k after the
   //            update's edge, for k = 3 to 8. A start command is accepted at
-  //            the next edge, the first that can accept one.
+  //            the next edge, the first that can accept one;
+  //   pair:    V1 and then V2, 10 to 19 ring_clk cycles after V1's shifts,
+  //            are updated while rst_n is low, and rst_n rises j clk cycles
+  //            after V2's edge, for j = 0 to 3, so that the first edge out of
+  //            reset is clk edge j + 3 after it. A start command is accepted
+  //            at the next edge. V1 never crosses.
   // With +reset=power, one round of the start sweep runs right after
   // power-up, at d = +offset. Each pass and the holding register must have
-  // zero or V1, never V0 or power-up contents, and V1 from clk edge 6 after
-  // the update's edge: the holding register from edge 5, so that a start
-  // command accepted at edge 6 or later gets V1.
+  // zero or the round's last update (V1, or V2 in the pair sweep), never V0,
+  // power-up contents or the pair sweep's V1. The last update must be in
+  // the holding register from clk edge 5 after its edge, and a start command
+  // accepted at edge 6 or later must get it (interface, section 4.1). For an
+  // update taken while rst_n is low, both hold from edge 4 after rst_n
+  // (interface, section 6) on: the holding register from the second edge
+  // out of reset, and a start command from the third.
   localparam int SYNC_FIELDS     = 24;
   localparam int SYNC_TAKE_LIMIT = 400;
   localparam int SYNC_NEW_EDGE   = 6;
@@ -751,6 +760,9 @@ module ring_values_tb;
   bit          sync_watch;
   int          sync_holding_faults;
   int          sync_copy_edge;
+  int          sync_need_edge;
+  string       sync_new_name;
+  logic [79:0] sync_dropped;
   int          sync_first_new_edge;
   string       sync_round;
   string       sync_old_name;
@@ -768,15 +780,17 @@ module ring_values_tb;
       if (holding !== '0 && holding !== sync_new) begin
         sync_holding_faults++;
         if (sync_holding_faults <= 3)
-          fault($sformatf("%s: holding register %s at clk edge %0d after the update%s, expected zero or V1",
+          fault($sformatf("%s: holding register %s at clk edge %0d after the update%s, expected zero or %s",
                           sync_round, ring_text(holding), clk_edge - update_clk_edge,
-                          holding === sync_old ? sync_old_name : ""));
+                          holding === sync_old ? sync_old_name :
+                          (holding === sync_dropped ? " (V1, taken before V2)" : ""), sync_new_name));
       end else if (update_clk_edge > 0 && clk_edge - update_clk_edge >= sync_copy_edge &&
                    holding !== sync_new) begin
         sync_holding_faults++;
         if (sync_holding_faults <= 3)
-          fault($sformatf("%s: holding register %s at clk edge %0d after the update, expected V1 from edge %0d",
-                          sync_round, ring_text(holding), clk_edge - update_clk_edge, sync_copy_edge));
+          fault($sformatf("%s: holding register %s at clk edge %0d after the update, expected %s from edge %0d",
+                          sync_round, ring_text(holding), clk_edge - update_clk_edge, sync_new_name,
+                          sync_copy_edge));
       end
     end
   end
@@ -787,6 +801,9 @@ module ring_values_tb;
     sync_new            = value[79:0];
     update_clk_edge     = 0;
     sync_copy_edge      = SYNC_NEW_EDGE - 1;
+    sync_need_edge      = SYNC_NEW_EDGE;
+    sync_new_name       = "V1";
+    sync_dropped        = 'x;
     sync_first_new_edge = -1;
     sync_holding_faults = 0;
     sync_watch          = 1'b1;
@@ -839,8 +856,9 @@ module ring_values_tb;
     send(start_beat(1'b0, 0, ENTRIES, SYNC_FIELDS), 1'b1);
   endtask
 
-  // The pass of the round's start command: zero or V1, and V1 if the
-  // command was accepted at edge 6 or later
+  // The pass of the round's start command: zero or the round's last
+  // update, and that update if the command was accepted at edge
+  // sync_need_edge or later
   task automatic sync_check_pass(input int accepted);
     int waited;
     waited = 0;
@@ -852,16 +870,17 @@ module ring_values_tb;
     if (takes == 0) begin
       fault($sformatf("%s: no pass started in %0d cycles", sync_round, SYNC_TAKE_LIMIT));
     end else begin
-      $display("ring_values_tb: %s: start accepted at clk edge %0d after the update, pass takes %s, holding V1 from edge %0d",
-               sync_round, accepted, take_ring[0] === sync_new ? "V1" : (take_ring[0] === '0 ? "zero" : "other"),
-               sync_first_new_edge);
+      $display("ring_values_tb: %s: start accepted at clk edge %0d after the update, pass takes %s, holding %s from edge %0d",
+               sync_round, accepted, take_ring[0] === sync_new ? sync_new_name :
+               (take_ring[0] === '0 ? "zero" : "other"), sync_new_name, sync_first_new_edge);
       if (take_ring[0] !== '0 && take_ring[0] !== sync_new)
-        fault($sformatf("%s: pass takes ring values %s%s, expected zero or V1 %s", sync_round,
-                        ring_text(take_ring[0]), take_ring[0] === sync_old ? sync_old_name : "",
-                        ring_text(sync_new)));
-      else if (accepted >= SYNC_NEW_EDGE && take_ring[0] !== sync_new)
-        fault($sformatf("%s: start accepted at clk edge %0d after the update takes %s, expected V1 %s",
-                        sync_round, accepted, ring_text(take_ring[0]), ring_text(sync_new)));
+        fault($sformatf("%s: pass takes ring values %s%s, expected zero or %s %s", sync_round,
+                        ring_text(take_ring[0]), take_ring[0] === sync_old ? sync_old_name :
+                        (take_ring[0] === sync_dropped ? " (V1, taken before V2)" : ""),
+                        sync_new_name, ring_text(sync_new)));
+      else if (accepted >= sync_need_edge && take_ring[0] !== sync_new)
+        fault($sformatf("%s: start accepted at clk edge %0d after the update takes %s, expected %s %s",
+                        sync_round, accepted, ring_text(take_ring[0]), sync_new_name, ring_text(sync_new)));
     end
   endtask
 
@@ -888,45 +907,37 @@ module ring_values_tb;
     sync_watch = 1'b0;
   endtask
 
-  // Release sweep: V1 updated while rst_n is low, first edge out of reset
-  // at edge k after the update's edge
-  task automatic sync_release_round(input int k, input logic [127:0] value);
+  // Raises rst_n j clk cycles after the edge of the update under way: after
+  // the j-th clk edge after it, or just after it for j = 0. rst_n is then
+  // first sampled high at clk edge j + 1 after the update's edge, and the
+  // first edge out of reset is edge j + 3 (interface, section 6).
+  task automatic sync_rise_after(input int j);
+    int after;
+    after = 0;
+    wait (ring_update === 1'b1);
+    forever begin
+      @(posedge clk);
+      if ($realtime > update_due)
+        after++;
+      if (after == j)
+        break;
+    end
+    #0.2;
+    if (j == 0 && $realtime < update_due)
+      #(update_due - $realtime + 0.05);
+    rst_n = 1'b1;
+  endtask
+
+  // First edge out of reset and the start command at the next edge
+  task automatic sync_start_after_reset(input int out_expected);
     int accepted;
     int out_edge;
-    int after;
 
-    sync_reset_apply(1'b1);
-    sync_watch_start($sformatf("%s reset, first edge out of reset at k = %0d", sync_reset, k), value);
-    sync_copy_edge = (k > SYNC_NEW_EDGE - 1) ? k : SYNC_NEW_EDGE - 1;
-    repeat (3) @(posedge ring_clk);
-    #1.0;
-    fork
-      ring_load(value);
-      begin
-        // rst_n is first sampled high at edge k - 2, the first edge out of
-        // reset is edge k (interface, section 6)
-        after = 0;
-        wait (ring_update === 1'b1);
-        forever begin
-          @(posedge clk);
-          if ($realtime > update_due)
-            after++;
-          if (after == k - 3)
-            break;
-        end
-        #0.2;
-        if (k == 3 && $realtime < update_due)
-          #(update_due - $realtime + 0.05);
-        rst_n = 1'b1;
-      end
-    join
-    if (!update_in_reset)
-      fault($sformatf("%s: update sampled with rst_n high", sync_round));
     wait (release_edge == 2);
     out_edge = clk_edge - update_clk_edge;
-    if (out_edge != k)
+    if (out_edge != out_expected)
       fault($sformatf("%s: first edge out of reset at clk edge %0d after the update, expected %0d",
-                      sync_round, out_edge, k));
+                      sync_round, out_edge, out_expected));
     #0.2;
     takes = 0;
     send(start_beat(1'b0, 0, ENTRIES, SYNC_FIELDS), 1'b1);
@@ -937,6 +948,49 @@ module ring_values_tb;
     sync_check_pass(accepted);
     repeat (10) @(posedge clk);
     sync_watch = 1'b0;
+  endtask
+
+  // Release sweep: V1 updated while rst_n is low, first edge out of reset
+  // at edge k after the update's edge
+  task automatic sync_release_round(input int k, input logic [127:0] value);
+    sync_reset_apply(1'b1);
+    sync_watch_start($sformatf("%s reset, first edge out of reset at k = %0d", sync_reset, k), value);
+    sync_copy_edge = (k + 1 > SYNC_NEW_EDGE - 1) ? k + 1 : SYNC_NEW_EDGE - 1;
+    sync_need_edge = (k + 2 > SYNC_NEW_EDGE) ? k + 2 : SYNC_NEW_EDGE;
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    fork
+      ring_load(value);
+      sync_rise_after(k - 3);
+    join
+    if (!update_in_reset)
+      fault($sformatf("%s: update sampled with rst_n high", sync_round));
+    sync_start_after_reset(k);
+  endtask
+
+  // Pair sweep: V1 and V2 updated while rst_n is low, rst_n raised j clk
+  // cycles after V2's edge
+  task automatic sync_pair_round(input int j, input logic [127:0] first, input logic [127:0] second);
+    sync_reset_apply(1'b1);
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    ring_load(first);
+    if (!update_in_reset)
+      fault($sformatf("%s reset, pair at j = %0d: V1 sampled with rst_n high", sync_reset, j));
+    sync_watch_start($sformatf("%s reset, pair, rst_n %0d clk cycles after V2", sync_reset, j), second);
+    sync_new_name  = "V2";
+    sync_dropped   = first[79:0];
+    sync_copy_edge = (j + 4 > SYNC_NEW_EDGE - 1) ? j + 4 : SYNC_NEW_EDGE - 1;
+    sync_need_edge = (j + 5 > SYNC_NEW_EDGE) ? j + 5 : SYNC_NEW_EDGE;
+    repeat (10 + 3 * j) @(posedge ring_clk);
+    #1.0;
+    fork
+      ring_load(second);
+      sync_rise_after(j);
+    join
+    if (!update_in_reset)
+      fault($sformatf("%s: V2 sampled with rst_n high", sync_round));
+    sync_start_after_reset(j + 3);
   endtask
 
   function automatic logic [127:0] sync_value(input int round);
@@ -1002,7 +1056,7 @@ module ring_values_tb;
       repeat (10) @(posedge clk);
       sync_watch = 1'b0;
     end else begin
-      watchdog_ns = 20000.0 + 4000.0 * 14;
+      watchdog_ns = 20000.0 + 4000.0 * 14 + 8000.0 * 4;
       power_up(RING_A);
       sync_old = RING_A[79:0];
       for (int d = 1; d <= 8; d++) begin
@@ -1013,6 +1067,11 @@ module ring_values_tb;
       for (int k = 3; k <= 8; k++) begin
         round++;
         sync_release_round(k, sync_value(round));
+        sync_old = sync_new;
+      end
+      for (int j = 0; j <= 3; j++) begin
+        round += 2;
+        sync_pair_round(j, sync_value(round - 1), sync_value(round));
         sync_old = sync_new;
       end
     end
