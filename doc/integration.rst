@@ -281,7 +281,8 @@ so the chip's clock to the reduction node's registers must be balanced
 against the block's insertion delay above.
 
 The ring clock must not run faster than 50 MHz in functional use, and
-``clk`` must run at a period of 10 ns or less while the ring is updated. An
+``clk`` must run at a period of 3.9 ns or less while the ring is updated,
+so that the handshake ends within 8 ``ring_clk`` cycles. An
 update crosses to ``clk`` by a four-phase request and acknowledge and the
 pointer to the latest shadow, each through a two-flop synchronizer, and
 the interface document (Ithaca-FPA interface, section 4.1) gives when a

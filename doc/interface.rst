@@ -201,12 +201,19 @@ until the next update crosses. An update that is still crossing when
 ``rst_n`` alone is sampled low may cross again once ``rst_n`` has ended.
 Updates sampled while ``rst_n`` is low are taken by the rules of section
 4.1, whatever the length of the reset, and the last one taken crosses once
-``rst_n`` has ended, with the values as they were sampled.
+``rst_n`` has ended, with the values as they were sampled. A start command
+accepted at edge 3 after ``rst_n`` (section 6) uses zero or those values,
+and one accepted from edge 4 on, and 6 or more ``clk`` cycles after the
+update's edge, uses them. An update taken before ``ring_rst_n`` ends, while
+both resets are applied, never crosses (section 6).
 
 4.1 Order against start commands and other updates
 --------------------------------------------------
 
-These rules hold with ``clk`` at a period of 10 ns or less. The outcomes
+These rules hold with ``clk`` at a period of 3.9 ns or less, so that five
+``clk`` periods fit in one ``ring_clk`` period and the handshake ends within
+8 ``ring_clk`` cycles, whichever of the two allowed edges each
+synchronizer's first stage takes a change at. The outcomes
 are given in the following table.
 
 ========================================  =================================
@@ -308,6 +315,10 @@ Ports in reset      ``wr_ready`` and ``res_valid`` low from the second
                     edge after ``rst_n`` is sampled low
 First transfer      ``wr_ready`` is high after edge 2, so the first write
                     beat can be accepted at edge 3
+Ring values         a start command accepted at edge 3 uses zero or the
+                    last update taken while ``rst_n`` was low; one
+                    accepted from edge 4 on, and 6 or more ``clk``
+                    cycles after that update's edge, uses it (section 4)
 Record tags         the records of a pass under way that the result
                     stream has not yet delivered are lost, and so is a
                     start command that waits behind that pass. The first
@@ -333,5 +344,6 @@ Record tags         not touched
 ==================  ======================================================
 
 Both resets together clear both domains. When both are applied, as at
-power-up, ``rst_n`` is released no earlier than ``ring_rst_n``, and the
-holding register is then zero. Memory contents are not reset.
+power-up, ``rst_n`` is released no earlier than ``ring_rst_n``. An update
+taken while ``rst_n`` is low before ``ring_rst_n`` ends is dropped, and the
+holding register is zero until the next update crosses. Memory contents are not reset.

@@ -429,9 +429,12 @@ takes the change at the first or the second ``clk`` edge after it, so the
 two synchronizers resolve at most one ``clk`` edge apart, in either order.
 The ``clk`` side copies the shadow that its synchronized pointer names
 into the holding register one ``clk`` edge after the synchronized request
-rises, at the first edge after ``rst_n`` while a request waits, and at
+rises, at the second edge after ``rst_n`` while a request waits, and at
 each change of the synchronized pointer while the synchronized request is
-up, and acknowledges at the copy on the request. Each copy thus takes the
+up, and acknowledges at the copy on the request. A pointer changed while
+``rst_n`` is low is taken by its first stage no later than the edge after
+the one at which the reset synchronizer takes ``rst_n`` high, so it has
+crossed by the first edge after ``rst_n``. Each copy thus takes the
 shadow that the update behind it wrote, with the new values at most 6
 ``clk`` cycles after the update's edge. The acknowledge stays low while
 ``rst_n`` is low, so the request stays up. While a request waits unacknowledged, an update 8 or
