@@ -1082,6 +1082,61 @@ module ring_values_tb;
   endtask
 
   // ==========================================================================
+  // Case reset_window
+  // ==========================================================================
+
+  // An update after rst_n while the handshake of an update taken during the
+  // reset completes. V1 is updated while rst_n alone is low, V2 is shifted
+  // in, and rst_n is released. V2 is updated w ring_clk edges after the
+  // ring side's synchronized acknowledge rises, for w = 0 to 4, each in a
+  // round of its own. V2 comes over 128 ring_clk cycles after V1, so it
+  // must be taken (interface, section 4.1), and the holding register must
+  // have V2 CROSS_CYCLES clk cycles later.
+  task automatic reset_window_round(input int w, input logic [127:0] first, input logic [127:0] second);
+    sync_round = $sformatf("reset_window, update %0d ring_clk edges after the acknowledge", w);
+    sync_reset = "alone";
+    sync_reset_apply(1'b1);
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    ring_load(first);
+    if (!update_in_reset)
+      fault($sformatf("%s: V1 sampled with rst_n high", sync_round));
+    for (int i = 0; i < 128; i++) begin
+      ring_shift = 1'b1;
+      ring_in    = second[i];
+      @(posedge ring_clk);
+      #1.0;
+    end
+    ring_shift = 1'b0;
+    ring_in    = 1'b0;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    wait (u_dut.u_ring_segment.acknowledge_synced === 1'b1);
+    repeat (w) @(posedge ring_clk);
+    #1.0;
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    #1.0;
+    ring_update = 1'b0;
+    repeat (CROSS_CYCLES) @(posedge clk);
+    #0.1;
+    if (u_dut.u_ring_holding.holding !== second[79:0])
+      fault($sformatf("%s: holding register %s, expected V2 %s%s", sync_round,
+                      ring_text(u_dut.u_ring_holding.holding), ring_text(second[79:0]),
+                      u_dut.u_ring_holding.holding === first[79:0] ? " (it has V1: V2 was ignored)" : ""));
+    else
+      $display("ring_values_tb: %s: V2 taken", sync_round);
+  endtask
+
+  task automatic reset_window();
+    watchdog_ns = 20000.0 + 12000.0 * 5;
+    power_up(RING_A);
+    for (int w = 0; w <= 4; w++)
+      reset_window_round(w, sync_value(2 * w + 1), sync_value(2 * w + 2));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1119,6 +1174,8 @@ module ring_values_tb;
       reset_updates();
     end else if (test == "reset_spacing") begin
       reset_spacing();
+    end else if (test == "reset_window") begin
+      reset_window();
     end else if (test == "sync_order") begin
       sync_order();
     end else begin
