@@ -47,7 +47,9 @@ R4     A start just after ``ring_update`` uses   medium    The holding register 
                                                                                                update), and the directed bench's case
                                                                                                ``sync_order``: the same window after
                                                                                                each reset, with either synchronizer
-                                                                                               one clk edge late
+                                                                                               one clk edge late, and two updates
+                                                                                               while ``rst_n`` is low, the last 0 to
+                                                                                               3 clk cycles before it ends
 R5     The nearest-size rule can pick an odd     high      ``TILES`` is 12, 14 or 16, and      No test of the project. The guard in the
        tile count                                          elaboration fails otherwise         top's RTL stops elaboration at ``TILES``
                                                                                                = 15 (seen once in the linter), and the

@@ -117,8 +117,10 @@ RING_VALUES_CASES=reset_window`` and not among the default runs.
 3. Layouts
 ==========
 
-``make signoff-layouts`` laid out both grades from commit ``2a2c77b``, in
-the project's checkout on run 19's build folder, from 17:45 to 18:09. The
+``make signoff-layouts`` laid out both grades from commit ``bc68232``, in
+the project's checkout on run 19's build folder, from 17:45 to 18:07,
+while the directed bench ran beside it. The
+later commits of this run change no file that the layouts read. The
 layout stages follow dates, so the tiles were laid out again too; their
 final DEF files equal run 18's (compared with run 19's hand-off copies)
 byte for byte. Synthesis of the tops changed little this time. The
@@ -173,3 +175,14 @@ lie within 7 ps of the period.
 The layout pictures in ``doc/pictures`` were made again by ``make
 layout-pictures`` (both grades) from these layouts; the tiles' pictures
 are unchanged.
+
+5. Record-tag ECO
+=================
+
+The record-tag ECO (release 1.3, deferred) was tried on this run's 941 ps
+pin-stage top (``make eco-tags-top ECO2_THREADS=1`` on CPU 11, 21:36 to
+21:37, beside run 21). Its script stops as on releases 1.2.1 and 1.2.2,
+now with FLW-0091 at ``u_result_hub.res_data[124]`` (two select and data
+nets at its OAI21 hold cell, three expected;
+``runs/excerpts/eco_tags_run20.txt``). It stays deferred at commit
+``86f3b85``.
