@@ -2,10 +2,9 @@
 .. 20_reset_copy.rst   Ring values: the copy after rst_n waits for the pointer
 .. ===========================================================================
 
-=========================================================================
-Run 20: the copy for a request that waits through rst_n waits for the
-pointer's synchronizer
-=========================================================================
+=============================================================================
+Run 20: the copy for a request that waits through rst_n waits for the pointer
+=============================================================================
 
 Release 1.2.2's ``clk`` side of the ring made the copy on a new request
 one ``clk`` edge after the synchronized request rose (run 18), but kept

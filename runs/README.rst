@@ -37,7 +37,12 @@ lays out both grades' tops again with the synchronizer-order mend, from
 an empty build folder; its routed rows give the flow's own slack after
 the ECO stage, and its sign-off rows the sign-off's slack check alone.
 Run 19 is release 1.2.2's ``make signoff-lanes`` with the release bars on
-run 18's layouts.
+run 18's layouts. Run 20 lays out both grades again with the copy after ``rst_n``
+mended; its routed rows give the flow's own slack after the ECO stage,
+and its record rows the sign-off's slack from the runs that renewed the
+record. Run 21 is release 1.2.3's one ``make signoff`` with the release
+bars in a fresh clone with an empty build folder; its layouts equal run
+20's byte for byte.
 
 The runs are listed in the following table.
 
@@ -121,4 +126,13 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 19   top ECO, release bars       008d80e      +22.0     0          +4.8      n/a       pass   10,811
 19   top 888, release bars       008d80e      +46.5     0          +6.8      n/a       pass   10,619
 19   top, release bars           008d80e      +22.0     0          +4.8      n/a       pass   10,811
+20   top, routed (flow)          bc68232      +7.8      0          +7.9      3 edges   0      n/a
+20   top 888, routed (flow)      bc68232      +1.4      0          +9.0      4 edges   0      n/a
+20   top, record run             67888ec      +32.7     0          +7.8      n/a       n/a    10,484
+20   top 888, record run         67888ec      +6.7      0          +8.8      n/a       n/a    10,411
+21   tile, release bars, clean   61273ad      +30.5     0          +7.9      n/a       pass   5,409
+21   tile 888, release bars, cl  61273ad      +33.7     0          +4.3      n/a       pass   5,433
+21   top ECO, release bars, cl   61273ad      +32.7     0          +7.8      n/a       pass   10,484
+21   top 888, release bars, cl   61273ad      +6.7      0          +8.8      n/a       pass   10,411
+21   top, release bars, clean    61273ad      +32.7     0          +7.8      n/a       pass   10,484
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
