@@ -1,15 +1,127 @@
 .. ===========================================================================
-.. release.rst   Ithaca-FPA releases 1.2.2, 1.2.1, 1.2, 1.1 and 1.0
+.. release.rst   Ithaca-FPA releases 1.2.3, 1.2.2, 1.2.1, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ==========================
 Ithaca-FPA releases
 ==========================
 
-1. Release 1.2.2
+1. Release 1.2.3
 ================
 
 1.1 Change
+----------
+
+Release 1.2.3 repairs a fault in the copy of the ring values that the
+``clk`` side makes when it leaves ``rst_n`` while an update request
+waits, at both grades. While ``rst_n`` is low, an update taken behind an
+earlier one whose request still waits changes only the pointer to the
+shadow written last. With that update shortly before ``rst_n`` rose and
+the pointer's synchronizer taking its change one ``clk`` edge late, the
+copy at the first edge out of reset took the earlier update's shadow, and
+a start command accepted at the next edge, the first that can accept one,
+kept those values for its whole pass with no error reported, where the
+interface gives zero or the last update taken (Ithaca-FPA interface,
+sections 4, 4.1 and 6).
+
+That copy is now made at the second ``clk`` edge after reset, by when a
+pointer changed while ``rst_n`` was low has crossed, so every copy takes
+the shadow that the last update taken wrote, whichever of the allowed
+edges each synchronizer, the reset's included, takes its change at
+(Ithaca-FPA specification, section 7). A start command accepted at edge 3
+after ``rst_n`` uses zero or an update taken during the reset, and one
+from edge 4 on uses it, where release 1.2.2 gave it from edge 3 when the
+synchronizers resolved at once (Ithaca-FPA interface, sections 4 and 6).
+The first write beat is still accepted at edge 3, and every other ring
+rule, port, cycle timing of both streams, the outline, floorplan, pins
+and supply grid are those of release 1.2.2. The interface now also
+states that an update taken while both resets are applied, before
+``ring_rst_n`` ends, never crosses, and that the ring rules hold with
+``clk`` at 3.9 ns or less (section 4.1), not 10 ns. The tiles of both
+grades are unchanged. The top gains one register, so both grades' tops
+were synthesized and laid out again by the release's flow, and release
+1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on the new
+tops as before. Record tags (release 1.3) are not part of this release.
+
+1.2 Build and sign-off
+----------------------
+
+The release is built and signed off by one ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``61273ad`` with an
+empty build folder (run 21). It laid out every level of both grades
+from the committed files, equal byte for byte to the layouts from which
+run 20 renewed the record of the tops' figures, and gave SIGNOFF PASS at
+``fpa_tile``, ``ithaca_fpa_eco1``, ``ithaca_fpa``, ``fpa_tile_1125mhz``
+and ``ithaca_fpa_1125mhz``, with every project check of both grades
+passing and a second DRC draw of release 1.1's top passing. The release
+commit, tagged ``v1.2.3``, changes only documents, run records and
+excerpts against commit ``61273ad``.
+
+1.3 Views and figures
+---------------------
+
+``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
+each grade from run 21's layouts, as for release 1.2.2, with manifests
+that name commit ``61273ad`` and the source levels. In run 21 every
+read-back check passed: timing within 0.30 ps (tile) and 1.05 ps (top) of the sign-off at 941 ps and within 0.22 ps and 1.28 ps at 888 ps (tolerance 3 ps), the LEF pins
+against the GDS, the layout, and the grade's top LEF against that of
+release 1.1's grade, 513 of 513 pins equal. Each check failed on its
+damaged view.
+
+The main figures are given in the following table, for release 1.1's
+grade (941 ps) and the 1.125 GHz grade (888 ps).
+
+==============================  ==================  ==========  ==========
+Figure                          Specification       941 ps,     888 ps,
+                                                    run 21      run 21
+==============================  ==================  ==========  ==========
+Copy when the ``clk`` side      zero or the update  pass        pass
+leaves ``rst_n``                at edge 3, the
+                                update from edge 4
+First crossing after a reset,   zero or the new     pass        pass
+synchronizers a ``clk`` edge    values, the new
+apart                           from edge 6
+Setup slack, slow corner, top   at least 0          +32.7 ps    +6.7 ps
+Setup slack, slow corner, tile  at least 0          +30.5 ps    +33.7 ps
+Hold slack, fast corner, top    at least 0          +7.8 ps     +8.8 ps
+Hold slack, fast corner, tile   at least 0          +7.9 ps     +4.3 ps
+Skew through the hierarchy      at most 100 ps      73.5 ps     88.5 ps
+Static IR drop, top, worst      2.25% share         1.68%       1.79%
+rail
+Registers, top's own            none                12,966      12,966
+SLVT share, top                 at most 25%         13.5%       13.1%
+pass_cycles                     at most 6,600       6,366       6,366
+Power, workload                 none                346 mW,     364 mW,
+                                                    estimate    estimate
+Sign-off and release bars,      SIGNOFF PASS        PASS        PASS
+every level
+==============================  ==================  ==========  ==========
+
+The first two rows are the directed bench's case ``sync_order`` (``make
+check-ring-values``), whose sweep of two updates while ``rst_n`` is low
+fails on the RTL of release 1.2.2. The tiles' figures are release 1.2's.
+
+1.4 Open items
+--------------
+
+The 888 ps top's setup margin is +6.7 ps at sign-off (release 1.2.2:
++46.5 ps), the thinnest of any released top, and its skew through the
+hierarchy is 88.5 ps at the slow corner (release 1.2.2: 69.7 ps), against
+100 ps. A fault of release 1.2.1's ring side stands: an update sampled
+0 to 2 ``ring_clk`` edges after the ring side's synchronized acknowledge
+rises is ignored, and after ``rst_n`` the handshake of a request that
+waited through the reset completes at any distance from the last update
+taken, so such an update can be lost where the interface takes it
+(Ithaca-FPA interface, section 4.1); the directed bench's case
+``reset_window`` shows it. No bench of the sign-off can catch the mutants
+that would undo either synchronizer repair, and the sign-off's draw holds
+none. The other open items of release 1.2.2 stand (Ithaca-FPA
+integration notes, section 11).
+
+2. Release 1.2.2
+================
+
+2.1 Change
 ----------
 
 Release 1.2.2 repairs a fault in the crossing of the ring values to
@@ -22,13 +134,14 @@ After ``rst_n``, after both resets and after power-up that shadow holds
 the values from before the reset or its power-up contents, and a start
 command accepted in that cycle kept them for its whole pass, with no
 error reported, where the interface gives zero or the new values
-(Ithaca-FPA interface, sections 4, 4.1 and 6). The same could happen at
-the first edge after ``rst_n`` while a request waited.
+(Ithaca-FPA interface, sections 4, 4.1 and 6).
 
 The ``clk`` side now makes the copy on a request one ``clk`` edge after
 the synchronized request rises, by when the pointer has crossed, so each
-copy takes the shadow that the update behind it wrote, in whichever order
-the synchronizers resolve (Ithaca-FPA specification, section 7). A start
+such copy takes the shadow that the update behind it wrote, in whichever
+order the synchronizers resolve. The copy at the first edge after
+``rst_n`` while a request waits keeps the same cause in release 1.2.2,
+and release 1.2.3 repairs it (section 1). A start
 command accepted 6 or more ``clk`` cycles after an update still takes
 its values, and every other ring rule, port, cycle timing of both
 streams, the outline, floorplan, pins and supply grid are those of
@@ -38,7 +151,7 @@ the release's flow, and release 1.1's pin stage (``ithaca_fpa_eco1``)
 and the grade's run on the new tops as before. Record tags (release 1.3)
 are not part of this release.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The release's layouts are built from commit ``3ad5f12`` by ``make
@@ -51,7 +164,7 @@ of both grades passing and a second DRC draw of release 1.1's top
 passing. The release commit, tagged ``v1.2.2``, changes only documents
 and run records against commit ``008d80e``.
 
-1.3 Views and figures
+2.3 Views and figures
 ---------------------
 
 ``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
@@ -93,7 +206,7 @@ The first row is the directed bench's case ``sync_order`` (``make
 check-ring-values``), which fails on the RTL of release 1.2.1 in 18 of
 its 30 runs. The tiles' figures are release 1.2's.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The 941 ps top's margins are thinner than release 1.2.1's: +22.0 ps setup
@@ -108,10 +221,10 @@ was not run on such a mutant. The other
 open items of release 1.2.1 stand (Ithaca-FPA integration notes, section
 11).
 
-2. Release 1.2.1
+3. Release 1.2.1
 ================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2.1 repairs two faults in the ring values (softening, system
@@ -139,7 +252,7 @@ and release 1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on
 the new tops as before. Record tags (release 1.3) are not part of this
 release.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The release's layouts are built from commit ``d385507``: one ``make
@@ -152,7 +265,7 @@ grade's top, run after it on the same build, passes too. The release commit,
 tagged ``v1.2.1``, changes only documents and run records against
 commit ``d385507``.
 
-2.3 Views and figures
+3.3 Views and figures
 ---------------------
 
 ``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
@@ -196,7 +309,7 @@ The ring-value rows are the directed bench's cases (``make
 check-ring-values``), which fail on the RTL of release 1.2. The tiles'
 figures are release 1.2's.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The skew through the hierarchy of the 941 ps top is 98.8 ps at the slow
@@ -208,10 +321,10 @@ catches it. The record-tag ECO of release 1.3 does not apply to the new
 tops. The other open items of release 1.2 stand (Ithaca-FPA integration
 notes, section 11).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 adds a second speed grade of the same design, with the compute
@@ -230,7 +343,7 @@ release's flow settings, and by keeping the release's tile outline (run
 pins reach the notch's edges by the same pin stage as release 1.1's, run
 on the grade's routed top.
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The grade's layout is built from commit ``240a4cf``: one ``make signoff``
@@ -247,7 +360,7 @@ Release 1.1's layouts and record figures came out as in run 10. The
 release commit, tagged ``v1.2``, changes only documents, run records,
 CI and the hand-off scripts against commit ``240a4cf``.
 
-3.3 Views and figures
+4.3 Views and figures
 ---------------------
 
 ``make handoff GRADE=1125mhz`` builds the grade's views into
@@ -277,7 +390,7 @@ Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ======================
 
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The grade's tile holds +4.3 ps at the fast corner against release 1.1's
@@ -287,10 +400,10 @@ signoff`` that passed in full: release 1.0's top was not signed off
 again in it. The other open items of release 1.1 stand for both grades
 (Ithaca-FPA integration notes, section 11).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 puts the top's 390 stream pins on the notch's edges. The write
@@ -311,7 +424,7 @@ specification, section 6.4), and a tile-level bench checks them at the
 tile's own pins. As an extra bench of the tile's sign-off it catches the
 three tile mutants that showed only there.
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The release's layout is built from commit ``ff91d1b``: one
@@ -323,7 +436,7 @@ The release's layout is built from commit ``ff91d1b``: one
 ``v1.1``, changes only documents and run records against commit
 ``ff91d1b``.
 
-4.3 Views and figures
+5.3 Views and figures
 ---------------------
 
 ``make handoff`` builds the top's views from the ECO database and the
@@ -362,7 +475,7 @@ Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
 Release bars, ECO               SIGNOFF PASS            SIGNOFF PASS
 ==============================  ======================  ====================
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The open items of release 1.0 stand but the pin check: thin margins at
@@ -373,10 +486,10 @@ bench for mutants and coverage but not at a release, so a release judges
 the tile's mutants by the top-level bench alone. The full list is in the
 integration notes (Ithaca-FPA integration notes, section 11).
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
@@ -392,7 +505,7 @@ none of the layout's inputs. Its hand-off views were built on run 08's
 layout with the hand-off scripts of commit ``0f82fc7``, which are the
 release commit's, and their manifests name that commit.
 
-5.2 Views
+6.2 Views
 ---------
 
 ``make handoff`` builds every view of both levels from their final
@@ -423,12 +536,12 @@ The read-back checks of ``make handoff`` passed on run 08's layout except
 one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
 0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
 the three corners, and the GDS and DEF read back with their cells and
-outlines. The top's LEF pin check fails (section 4.4). Each of these
+outlines. The top's LEF pin check fails (section 6.4). Each of these
 checks fails on a damaged copy of a view (a SPEF with tripled
 capacitances, a LEF pin moved off its place, a DEF with a tile moved),
 as ``make handoff-check-damaged`` shows.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The main figures are given in the following table. They come from run
@@ -452,7 +565,7 @@ Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand
