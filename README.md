@@ -18,40 +18,37 @@ ring on its own clock carries the pass parameters.
 
 The picture is the routed top level: an L-shaped die with the notch at the
 upper right, six tiles in each arm and the eight particle SRAMs in the hub.
-It was made by `make layout-pictures` from the layout of run 18 (commit
-`3ad5f12`), which run 19 signed off. The pin ECO of release 1.1 changes
-that layout only at the 390 stream pins, by 0.1 um, which the picture
-does not resolve.
+It was made by `make layout-pictures` from the layout of run 20 (commit
+`bc68232`), which run 21 built again from a fresh clone, equal byte for
+byte, and signed off. The pin ECO of release 1.1 changes that layout only
+at the 390 stream pins, by 0.1 um, which the picture does not resolve.
 
 ## Status
 
-Release 1.2.2 (tag `v1.2.2`) is signed off at both grades. It repairs a
-fault in the crossing of the ring values to `clk`: the update request
-and the pointer to the shadow written last cross through two
-synchronizers of their own, and where the request's resolved one `clk`
-edge before the pointer's, the holding register took the previous
-shadow for one cycle, so that after `rst_n`, after both resets or after
-power-up a start command accepted in that cycle kept the values from
-before the reset, or a shadow's power-up contents, for its whole pass.
-The copy on a request now waits one `clk` edge for the pointer's
-synchronizer, and every ring rule of the interface holds as before
-(specification, section 7; interface, sections 4, 4.1 and 6; run records
-`runs/18_sync_order.rst` and `runs/19_release_1_2_2.rst`). The directed
-bench's case `sync_order` lets one synchronizer resolve a `clk` edge late
-and fails on release 1.2.1's RTL. Both grades' tops were synthesized and
-laid out again by the frozen flow, from an empty build folder at commit
-`3ad5f12` (run 18); the tiles are unchanged, and their layouts equal
-release 1.2.1's byte for byte. Run 19, `make -j2 signoff-lanes
-SIGNOFF_FLAGS=--release` on those layouts at commit `008d80e`, gave
-SIGNOFF PASS with the release bars at `fpa_tile`, `fpa_tile_1125mhz`,
-`ithaca_fpa_eco1`, `ithaca_fpa_1125mhz` and `ithaca_fpa`, every project
-check of both grades' tops passed, and the second DRC draw of release
-1.1's top passed. Runs 18 and 19 are two make commands on one build
-folder, not one `make signoff`, which builds the same from the committed
-files. The hand-off views of both grades (`make handoff`, `make handoff
-GRADE=1125mhz`) were built from these layouts in run 19, and every
-read-back check passed. The release notes are `doc/release.rst`, and
-`signoff/pending` is empty.
+Release 1.2.3 (tag `v1.2.3`) is signed off at both grades. It repairs a
+fault in the copy of the ring values that the `clk` side makes when it
+leaves `rst_n` while an update request waits: with two updates taken
+while `rst_n` was low, the second shortly before `rst_n` rose, and the
+pointer's synchronizer taking its change one `clk` edge late, that copy
+took the first update's shadow, and a start command accepted at the
+first edge that can accept one kept those values for its whole pass.
+The copy is now made at the second `clk` edge after reset, by when the
+pointer has crossed, so a start command accepted at edge 3 after `rst_n`
+uses zero or the update, and one from edge 4 on uses it (specification,
+section 7; interface, sections 4 and 6; run records
+`runs/20_reset_copy.rst` and `runs/21_release_1_2_3.rst`). The interface
+also states that an update taken while both resets are applied, before
+`ring_rst_n` ends, never crosses, and that the ring rules hold with
+`clk` at 3.9 ns or less (section 4.1), not 10 ns. The directed bench's
+case `sync_order` gains a sweep of two updates while `rst_n` is low that
+fails on release 1.2.2's RTL. Run 21 is one `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit `61273ad` with an
+empty build folder: it laid out every level of both grades from the
+committed files, and gave SIGNOFF PASS with the release bars at
+`fpa_tile`, `fpa_tile_1125mhz`, `ithaca_fpa_eco1`, `ithaca_fpa_1125mhz`
+and `ithaca_fpa`; every project check of both grades' tops passed, and
+the second DRC draw of release 1.1's top passed. The hand-off views of both grades (`make handoff`, `make handoff GRADE=1125mhz`) were built in the same clone from these layouts, and every read-back check passed. The release
+notes are `doc/release.rst`, and `signoff/pending` is empty.
 
 Release 1.3, record tags in bits [127:118] of result beat 2, is
 deferred. Its functional ECO (`eco/tags.tcl`, the patches
@@ -59,18 +56,21 @@ deferred. Its functional ECO (`eco/tags.tcl`, the patches
 `ithaca_fpa_1125mhz_eco2` with their sign-off configurations and design
 files) stays in the tree and runs at commit `86f3b85`, where run 15
 signed off both levels from one clean `make signoff` (table below). On
-the tops of releases 1.2.1 and 1.2.2 its script stops (FLW-0091: three
-select nets at one of the result hub's output-count hold cells, two
-expected), so `make signoff` and CI leave it out. Its patches apply to
-the RTL of release 1.2.2, and the directed ring-value bench passes on the
-patched copy (run 18); its other benches last ran on release 1.2.1's RTL,
-in both simulators (run 16).
+the tops of releases 1.2.1 to 1.2.3 its script stops (FLW-0091: a hold
+cell of the result hub whose select and data nets it cannot match), so
+`make signoff` and CI leave it out. Its patches apply to the RTL of
+release 1.2.3, and the directed ring-value bench passes on the patched
+copy (run 20); its other benches last ran on release 1.2.1's RTL, in
+both simulators (run 16).
 
-Release 1.2.1 (tag `v1.2.1`, run 17) repaired two other ring-value
-faults (a start command behind a waiting start took the holding register
-late, and a second update sampled while `rst_n` was low was lost), and
-has the synchronizer-order fault. Releases 1.0 to 1.2 (tags `v1.0`,
-`v1.1`, `v1.2`) are built from their tags, and have all three faults.
+Release 1.2.2 (tag `v1.2.2`, runs 18 and 19) repaired the
+synchronizer-order fault of the copy on a request, and has the fault of
+the copy after `rst_n`. Release 1.2.1 (tag `v1.2.1`, run 17) repaired
+two other ring-value faults (a start command behind a waiting start took
+the holding register late, and a second update sampled while `rst_n` was
+low was lost), and has both synchronizer faults. Releases 1.0 to 1.2
+(tags `v1.0`, `v1.1`, `v1.2`) are built from their tags, and have all
+four faults.
 Release 1.2 adds the 1.125 GHz speed grade (888 ps), levels
 `fpa_tile_1125mhz` and `ithaca_fpa_1125mhz`, with release 1.1's RTL,
 outlines, floorplan and top-level pins (`runs/11_grade_1125mhz.rst`,
@@ -80,37 +80,39 @@ levels. Release 1.1 moves the top's 390 stream pins onto the notch's
 edges by a metal-only ECO on the routed top of release 1.0, as the level
 `ithaca_fpa_eco1` (`runs/09_pin_eco.rst`, `runs/10_release_1_1.rst`); its
 figures below come from run 10, the clean run of commit `ff91d1b`. The
-same pin ECO makes `ithaca_fpa_eco1` from the top of release 1.2.2.
+same pin ECO makes `ithaca_fpa_eco1` from the top of release 1.2.3.
 
-### Release 1.2.2 (tag `v1.2.2`, run 19)
+### Release 1.2.3 (tag `v1.2.3`, run 21)
 
-The targets against the figures of run 19 (commit `008d80e`, on run
-18's layouts of commit `3ad5f12`), first release 1.1's grade
-(`ithaca_fpa_eco1`, 941 ps) and then the 1.125 GHz grade
-(`ithaca_fpa_1125mhz`, 888 ps), with the figures of release 1.2.1 (run
-17) in parentheses. The tiles are release 1.2's.
+The targets against the figures of run 21 (one `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of commit `61273ad`), first
+release 1.1's grade (`ithaca_fpa_eco1`, 941 ps) and then the 1.125 GHz
+grade (`ithaca_fpa_1125mhz`, 888 ps), with the figures of release 1.2.2
+(run 19) in parentheses. The tiles are release 1.2's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| First crossing after a reset, with the two synchronizers a `clk` edge apart | zero or the new values, and the new values for a start command accepted 6 or more cycles after the update (interface, sections 4, 4.1 and 6) | `sync_order` passes its 30 runs at both grades: either synchronizer late after `rst_n` alone and after both resets, start offsets 1 to 8 and the first edge out of reset 3 to 8 edges after an update; power-up at offsets 1 to 8, four-state and drawn. 18 runs fail on release 1.2.1's RTL, where the holding register holds the values from before the reset, or power-up contents, at edge 3 | `make check-ring-values`, runs 18 and 19 |
-| Ring values of a start command behind a waiting start, and updates while `rst_n` is low | as release 1.2.1 (interface, sections 4 and 5) | `queued_start`, `reset_updates` and `reset_spacing` pass | `make check-ring-values`, run 19 |
-| Compute clock, slow corner | 941 ps and 888 ps | setup slack +22.0 ps (+35.4 ps) and +46.5 ps (+49.9 ps) | sign-off, run 19 |
-| Hold, fast corner | 8 ps uncertainty | +4.8 ps (+9.3 ps) and +6.8 ps (+8.8 ps) | sign-off, run 19 |
-| Cells, top's own | 106,000 planned | synthesized 53,994 (53,542) and 54,343 (53,950), with 12,965 registers (12,964); placed 75,799 (71,781) and 73,160 (71,780) | sign-off, run 19 |
-| Flat timing into the tiles | every path from the root registers | every hop met: worst +154.9 ps (+103.4) and +157.9 ps (+82.6) setup slow, +30.2 ps (+32.4) and +46.3 ps (+24.7) hold fast | `make checks`, run 19 |
-| Skew through the hierarchy | at most 100 ps | 75.6 ps (98.8) and 69.7 ps (57.2) slow, 62.1 ps (89.1) and 53.0 ps (61.1) fast | `make checks`, run 19 |
-| Scan | chains of at most 2,000 flops | top 8 chains of 12,965 flops, longest 1,810, the ring's 299; all shift | `make checks`, run 19 |
-| SLVT share | at most 25% | top 11.4% (13.3%) and 18.4% (18.3%) | `make checks`, run 19 |
-| Resets | minimum lengths, alone and together, from a random start | four-state and random-start runs pass, each reset alone and both | `make checks`, run 19 |
-| Static IR drop | 2.25% top | 1.68% (1.68%) and 1.79% (1.79%), worst rail | sign-off, run 19 |
-| Power, workload | none | 345.9 mW (346.2) and 364.5 mW (363.4), estimate | sign-off, run 19 |
-| pass_cycles | at most 6,600 | 6,366 at both grades | sign-off, run 19 |
-| Mutants and coverage | bars of the sign-off | 93.3% of all (93.3%) and 85% of control mutants (85%) at both grades, the same five survivors; 99.3% of lines, 98.9% of branches | sign-off, run 19 |
-| Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 19 |
-| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level, and at release 1.1's top on a second draw of 602 (`--seed 2`) | sign-off and second draw, run 19 |
-| Release bars | SIGNOFF PASS | PASS at all five levels (28 at each tile, 31 at `ithaca_fpa_eco1`, 30 at the other tops), with the lock compared and every recorded figure within 2% of `runs/signoff.csv` (power 0.1% and 0.3% off, the rest equal to its rounding); the tiles' mutants by the top-level bench alone 90% of all and 75% of control | `make -j2 signoff-lanes SIGNOFF_FLAGS=--release`, run 19 |
-| Hand-off views | read-back checks pass, damaged views fail | every read-back check passes: timing within 0.30 and 1.29 ps (tile, top) of the sign-off at 941 ps and 0.22 and 0.50 ps at 888 ps, LEF pins against the GDS, layout, and the grade's top LEF 513 of 513 pins equal to the 941 ps top's; every damaged view fails | `make handoff`, `make handoff GRADE=1125mhz`, run 19 |
-| CI | about 20 minutes | 1,083 s on the landing of release 1.2.1 (commit `0ad67e7`) | CI of the landing |
+| Copy when the `clk` side leaves `rst_n` | zero or the last update taken during the reset at edge 3 after `rst_n`, that update from edge 4 and 6 cycles after it (interface, sections 4 and 6) | `sync_order`'s sweep of two updates while `rst_n` is low, the last 0 to 3 `clk` cycles before it ends, passes in its six runs at both grades; with the pointer's synchronizer late at 0 cycles it fails on release 1.2.2's RTL, alone and with both resets | `make check-ring-values`, runs 20 and 21 |
+| First crossing after a reset, with the two synchronizers a `clk` edge apart | zero or the new values, and the new values for a start command accepted 6 or more cycles after the update (interface, sections 4, 4.1 and 6) | `sync_order` passes its 30 runs at both grades: either synchronizer late after `rst_n` alone and after both resets, start offsets 1 to 8, the first edge out of reset 3 to 8 edges after an update, and the sweep above; power-up at offsets 1 to 8, four-state and drawn | `make check-ring-values`, run 21 |
+| Ring values of a start command behind a waiting start, and updates while `rst_n` is low | as release 1.2.1 (interface, sections 4 and 5) | `queued_start`, `reset_updates` and `reset_spacing` pass | `make check-ring-values`, run 21 |
+| An update after `rst_n` while the handshake of one taken during the reset completes | taken if 8 or more `ring_clk` cycles after the last one taken (interface, section 4.1) | listed miss: `reset_window` fails at 0, 1 and 2 `ring_clk` edges after the ring side's synchronized acknowledge rises, on this RTL and release 1.2.2's; not in the default runs | `make check-ring-values RING_VALUES_CASES=reset_window`, run 20 |
+| Compute clock, slow corner | 941 ps and 888 ps | setup slack +32.7 ps (+22.0 ps) and +6.7 ps (+46.5 ps) | sign-off, run 21 |
+| Hold, fast corner | 8 ps uncertainty | +7.8 ps (+4.8 ps) and +8.8 ps (+6.8 ps) | sign-off, run 21 |
+| Cells, top's own | 106,000 planned | synthesized 53,991 (53,994) and 54,406 (54,343), with 12,966 registers (12,965); placed 71,907 (75,799) and 71,485 (73,160) | sign-off, run 21 |
+| Flat timing into the tiles | every path from the root registers | every hop met: worst +129.3 ps (+154.9) and +142.0 ps (+157.9) setup slow, +28.2 ps (+30.2) and +25.5 ps (+46.3) hold fast | `make checks`, run 21 |
+| Skew through the hierarchy | at most 100 ps | 73.5 ps (75.6) and 88.5 ps (69.7) slow, 64.4 ps (62.1) and 75.8 ps (53.0) fast | `make checks`, run 21 |
+| Scan | chains of at most 2,000 flops | top 8 chains of 12,966 flops, longest 1,810, the ring's 299; all shift | `make checks`, run 21 |
+| SLVT share | at most 25% | top 13.5% (11.4%) and 13.1% (18.4%) | `make checks`, run 21 |
+| Resets | minimum lengths, alone and together, from a random start | four-state and random-start runs pass, each reset alone and both | `make checks`, run 21 |
+| Static IR drop | 2.25% top | 1.68% (1.68%) and 1.79% (1.79%), worst rail | sign-off, run 21 |
+| Power, workload | none | 345.6 mW (345.9) and 364.2 mW (364.5), estimate | sign-off, run 21 |
+| pass_cycles | at most 6,600 | 6,366 at both grades | sign-off, run 21 |
+| Mutants and coverage | bars of the sign-off | 93.3% of all (93.3%) and 85% of control mutants (85%) at both grades, the same five survivors; 99.3% of lines, 98.9% of branches | sign-off, run 21 |
+| Pin ECO, metal only | no cell added, removed, resized or moved; at most the stream nets rerouted | 0, 0, 0, 0; 390 nets; frozen 25 of 25 items | sign-off of `ithaca_fpa_eco1`, run 21 |
+| DRC | no rule beyond a stock block's | none, on 602 drawn windows at each level, and at release 1.1's top on a second draw of 602 (`--seed 2`) | sign-off and second draw, run 21 |
+| Release bars | SIGNOFF PASS | PASS at all five levels (28 at each tile, 31 at `ithaca_fpa_eco1`, 30 at the other tops), with the lock compared and every recorded figure within 2% of `runs/signoff.csv` (power 0.19% and 0.22% off, the rest equal to its rounding); the tiles' mutants by the top-level bench alone 90% of all and 75% of control | `make signoff SIGNOFF_FLAGS=--release`, run 21 |
+| Hand-off views | read-back checks pass, damaged views fail | every read-back check passes: timing within 0.30 and 1.05 ps (tile, top) of the sign-off at 941 ps and 0.22 and 1.28 ps at 888 ps, LEF pins against the GDS, layout, and the grade's top LEF 513 of 513 pins equal to the 941 ps top's; every damaged view fails | `make handoff`, `make handoff GRADE=1125mhz`, run 21 |
+| CI | about 20 minutes | 1,190 s on the landing of release 1.2.2 (commit `517adaa`) | CI of the landing |
 
 ### Record tags (release 1.3, deferred, at commit `86f3b85`)
 
@@ -209,10 +211,11 @@ another run.
 ## Open items
 
 - The record-tag ECO (release 1.3) does not apply to the tops of
-  releases 1.2.1 and 1.2.2: `eco-tags-top` stops with FLW-0091 at
-  `u_result_hub.output_count[0]` (release 1.2.1) and `output_count[3]`
-  (release 1.2.2, run 18), whose hold select synthesis now maps to an
-  AO32 cell with three select nets. The script, its patches and levels run at commit `86f3b85`;
+  releases 1.2.1 to 1.2.3: `eco-tags-top` stops with FLW-0091 at
+  `u_result_hub.output_count[0]` (release 1.2.1), `output_count[3]`
+  (release 1.2.2, run 18) and `res_data[124]` (release 1.2.3, run 20),
+  whose hold cells synthesis now maps to cells with other numbers of
+  select and data nets than the script expects. The script, its patches and levels run at commit `86f3b85`;
   `make handoff ECO2=1` and `make checks ECO2=1` need its layout.
 - The sign-off's mutation run leaves a survivor in the ring's new logic,
   `u_ring_segment.since_take[0]` stuck at 1 (survivor 16, table below).
@@ -225,11 +228,21 @@ another run.
   sequencer takes and the holding register by name inside the design,
   makes a synchronizer resolve late by forcing its first stage by name,
   and runs in the simulator on the RTL only, not on the netlists.
-- The mutant that would undo the synchronizer-order repair
-  (`request_delayed` read as `request_synced`) is not in the sign-off's
-  draw, and the sign-off's bench, whose synchronizers resolve together,
-  could not catch it. Only the directed bench's case `sync_order` with the
-  pointer late would; no mutation run of the directed bench was made.
+- The mutants that would undo the two synchronizer repairs
+  (`request_delayed` read as `request_synced`, `awake` held at 1) are not
+  in the sign-off's draw, and the sign-off's bench, whose synchronizers
+  resolve together, could not catch them. Only the directed bench's case
+  `sync_order` with the pointer late would; no mutation run of the
+  directed bench was made.
+- An update sampled 0 to 2 `ring_clk` edges after the ring side's
+  synchronized acknowledge rises is ignored, and after `rst_n` the
+  handshake of a request that waited through the reset completes at any
+  distance from the last update taken, so an update 8 or more cycles
+  after it can be lost there, where the interface takes it (section
+  4.1). The directed bench's case `reset_window` shows it (run 20,
+  section 2) and is a listed miss, outside the default runs of `make
+  check-ring-values`. It is release 1.2.1's ring side, not repaired in
+  this release.
 - `make handoff ECO2=1` compares each ECO top's LEF with release 1.1's,
   which only `make handoff` (without `GRADE` or `ECO2`) builds; on a
   fresh build folder it fails until that has run, since make does not
@@ -255,17 +268,17 @@ another run.
   (release 1.1 +7.9 ps), lowest at `bc_rst` into `rst_q`; the top's
   predictor path +24.5 ps and the functional-mode scan port
   `scan_out[13]` +11.6 ps by the project's own timing (run 11,
-  section 3). The tops of release 1.2.2 have +22.0 and +46.5 ps setup
-  and +4.8 and +6.8 ps hold at sign-off (run 19; release 1.2.1: +35.4
-  and +49.9 ps, +9.3 and +8.8 ps). At 941 ps the flow's own worst path
-  is the result-stream output `res_data[114]` through 12 hold buffers,
-  at +0.8 ps (run 18, section 4).
-- Global routing ends over the adjusted capacity on 6 edges of release
-  1.1's top and 3 of the grade's top in run 18 (3 and 9 in release
-  1.2.1, 2 and 6 in releases 1.1 and 1.2), and the routed stage's
-  incremental routes on 40 to 66 and 49, all with free tracks; release
-  1.1's tile has 1 edge and the grade's tile none. Detailed routing is
-  clean at every level.
+  section 3). The tops of release 1.2.3 have +32.7 and +6.7 ps setup
+  and +7.8 and +8.8 ps hold at sign-off (run 21; release 1.2.2: +22.0
+  and +46.5 ps, +4.8 and +6.8 ps). The 888 ps top's setup margin is
+  the thinnest of any released top; its flow's own worst path reads
+  +1.4 ps (run 20, section 3).
+- Global routing ends over the adjusted capacity on 3 edges of release
+  1.1's top and 4 of the grade's top in run 21 (6 and 3 in release
+  1.2.2, 3 and 9 in release 1.2.1, 2 and 6 in releases 1.1 and 1.2), all
+  with free tracks; on its way one edge of each top held more wires than
+  free tracks. Release 1.1's tile has 1 edge and the grade's tile none.
+  Detailed routing is clean at every level.
 - On the router's own extraction the hop from relay A 1 to relay B 1.0
   read 75 ps less slack than on the sign-off's in run 11's first build
   (+40.8 against +115.7 ps), where slew repair had put weak delay cells on
@@ -276,7 +289,7 @@ another run.
 - Five mutants of the top and five of the tile survive the benches at
   both grades (the sign-off's bars are met at every level): the tile's as
   in run 10, the top's four of run 10 and one in the ring's logic
-  (runs 16, 17 and 19). Under the interface's rules none shows at the top's ports
+  (runs 16, 17, 19 and 21). Under the interface's rules none shows at the top's ports
   but 16, and that one only as an outcome that the rules leave free, as
   read from the sign-off's mutated netlists and the RTL, with no proof run
   (table below).
@@ -298,10 +311,10 @@ another run.
 - The sign-off's RTL comparison of the tile rests on random cycles for
   365 of 19,890 compare points (the multipliers' products) at release
   1.1 and 372 at the grade.
-- DRC samples 602 of the top's 3,009 windows in each draw. At release
-  1.2.2 release 1.1's top passed two draws and the grade's top one (run
-  19); two passed at each earlier released top (runs 09, 10, 12, 16 and
-  17). No deck ran over the whole die.
+- DRC samples 602 of the top's 3,009 windows in each draw. At releases
+  1.2.3 and 1.2.2 release 1.1's top passed two draws and the grade's top
+  one (runs 21 and 19); two passed at each earlier released top (runs 09,
+  10, 12, 16 and 17). No deck ran over the whole die.
 - CI took 1,286 s on the landing of release 1.1, 86 s over its 20-minute
   aim, 972 s on the landing of release 1.2, in two streams, and 1,055 s
   and 1,067 s and 988 s on the landings of commits `5ddd2ce`, `d42a6a4`
@@ -310,13 +323,12 @@ another run.
   in a fresh clone of commit `0e14431` with an empty build folder and
   HOME, alone on the machine, passed in 1,220 s, 20 s over the aim, the
   top's function run taking 1,214 s of it, and CI took 1,201 s on the
-  landing of commit `d385507` and 1,083 s on that of release 1.2.1.
-- Release 1.2.2's layouts and sign-off come from two make commands on
-  one build folder that began empty (runs 18 and 19), not from one `make
-  signoff` in a fresh clone. The power rows of `runs/signoff.csv` are
-  release 1.2.1's, since run 18's power runs could not take the tiles'
-  power; the release run's record check found each top's power within
-  2% of them (run 18, section 5).
+  landing of commit `d385507`, 1,083 s on that of release 1.2.1 and
+  1,190 s on that of release 1.2.2.
+- The power rows of the tops in `runs/signoff.csv` are release 1.2.1's,
+  since the runs that renewed the tops' other rows (run 20, section 4)
+  ran before the tiles' sign-off of the new build; the release run's
+  record check found each top's power within 0.3% of them (run 21).
 
 ## Surviving mutants
 
@@ -327,7 +339,7 @@ run 10, which catches 27 of 30 mutants over all modules
 (90%) and 18 of 20 in control logic (90%). At a release the sign-off
 counts the top-level bench alone, which catches 15 of 20 in control logic
 (75%) and also leaves mutants 99, 102 and 107 (open items). Those of the
-top come from the mutation runs of runs 16, 17 and 19, the same five at both grades:
+top come from the mutation runs of runs 16, 17, 19 and 21, the same five at both grades:
 four as in runs 08 to 15 (113 was numbered 112 there) and 16, in the
 ring's new logic. Each was judged from the sign-off's mutated netlist and
 the RTL. The datapath cases rest on scans
@@ -366,7 +378,9 @@ the pictures.
 | `make help` | every target |
 
 Build products go to `build/`, which may be a link to a cache folder.
-Every long stage reruns when the content of its inputs changes.
+Synthesis and the testbench runs rerun only when the content of their
+inputs changes; `make layout` and `make signoff` lay out every level
+again each time.
 
 ## Contents
 
