@@ -75,31 +75,34 @@ module ithaca_fpa #(
   logic        ring_latest;
   logic        ring_request;
   logic        ring_acknowledge;
+  logic        ring_acknowledge_latest;
   logic [79:0] ring_values;
 
   ring_segment u_ring_segment (
-    .ring_clk    (ring_clk),
-    .ring_rst    (ring_rst),
-    .ring_in     (ring_in),
-    .ring_shift  (ring_shift),
-    .ring_update (ring_update),
-    .ring_out    (ring_out),
-    .shadow_a    (ring_shadow_a),
-    .shadow_b    (ring_shadow_b),
-    .latest      (ring_latest),
-    .request     (ring_request),
-    .acknowledge (ring_acknowledge)
+    .ring_clk           (ring_clk),
+    .ring_rst           (ring_rst),
+    .ring_in            (ring_in),
+    .ring_shift         (ring_shift),
+    .ring_update        (ring_update),
+    .ring_out           (ring_out),
+    .shadow_a           (ring_shadow_a),
+    .shadow_b           (ring_shadow_b),
+    .latest             (ring_latest),
+    .request            (ring_request),
+    .acknowledge        (ring_acknowledge),
+    .acknowledge_latest (ring_acknowledge_latest)
   );
 
   ring_holding u_ring_holding (
-    .clk         (clk),
-    .rst         (rst),
-    .request     (ring_request),
-    .latest      (ring_latest),
-    .shadow_a    (ring_shadow_a),
-    .shadow_b    (ring_shadow_b),
-    .acknowledge (ring_acknowledge),
-    .holding     (ring_values)
+    .clk                (clk),
+    .rst                (rst),
+    .request            (ring_request),
+    .latest             (ring_latest),
+    .shadow_a           (ring_shadow_a),
+    .shadow_b           (ring_shadow_b),
+    .acknowledge        (ring_acknowledge),
+    .acknowledge_latest (ring_acknowledge_latest),
+    .holding            (ring_values)
   );
 
   // ==========================================================================

@@ -10,6 +10,7 @@ module ring_holding (
   input  logic [79:0] shadow_a,
   input  logic [79:0] shadow_b,
   output logic        acknowledge,
+  output logic        acknowledge_latest,
   output logic [79:0] holding
 );
 
@@ -20,6 +21,7 @@ module ring_holding (
   logic latest_synced;
   logic latest_previous;
   logic copy;
+  logic copied_latest;
 
   cell_sync u_request_sync (
     .clk      (clk),
@@ -73,6 +75,18 @@ module ring_holding (
       holding <= latest_synced ? shadow_b : shadow_a;
   end
 
-  assign acknowledge = request_seen;
+  // The value of latest_synced at the last copy goes back with the
+  // acknowledge, which rises one clk edge after the copy, so that the ring
+  // side ends a request only when the shadow that it wrote last has been
+  // copied. It has no reset: a reset value could name that shadow while an
+  // acknowledge from before rst_n is still crossing. The acknowledge is low
+  // from reset until the first copy.
+  always_ff @(posedge clk) begin
+    if (copy && !rst)
+      copied_latest <= latest_synced;
+  end
+
+  assign acknowledge        = request_seen;
+  assign acknowledge_latest = copied_latest;
 
 endmodule

@@ -13,14 +13,16 @@ module ring_segment (
   output logic [79:0] shadow_b,
   output logic        latest,
   output logic        request,
-  input  logic        acknowledge
+  input  logic        acknowledge,
+  input  logic        acknowledge_latest
 );
 
   logic [127:0] segment;
   logic [79:0]  shadow;
   logic         acknowledge_synced;
+  logic         acknowledge_latest_synced;
+  logic         done;
   logic         busy;
-  logic         waiting;
   logic [2:0]   since_take;
   logic         take_update;
   logic [1:0]   reset_delayed;
@@ -42,6 +44,12 @@ module ring_segment (
     .data_out (acknowledge_synced)
   );
 
+  cell_sync u_acknowledge_latest_sync (
+    .clk      (ring_clk),
+    .data_in  (acknowledge_latest),
+    .data_out (acknowledge_latest_synced)
+  );
+
   // Ring cycles since the last update taken, up to 7
   always_ff @(posedge ring_clk) begin
     if (ring_rst)
@@ -52,13 +60,20 @@ module ring_segment (
       since_take <= since_take + 3'd1;
   end
 
-  // An update is taken once the previous one has completed its handshake.
-  // While a request waits unacknowledged, as it does while the clk side is
-  // in reset, an update 8 or more cycles after the last one taken is taken
-  // as well, and the request stays up.
+  // The clk side returns with its acknowledge the value of latest at its
+  // last copy. The request ends only on an acknowledge of a copy that names
+  // the shadow written last, so an acknowledge that is still up from an
+  // earlier copy, or from before an rst_n, ends no request for a later
+  // update. acknowledge_latest changes only at a copy, and at the copy that
+  // raises the acknowledge it changes one clk edge before the acknowledge.
+  assign done = acknowledge_synced && (acknowledge_latest_synced == latest);
+
+  // An update is taken once the previous one has completed its handshake,
+  // and 8 or more ring cycles after the last one taken whatever state the
+  // handshake is in. The request then stays up, or rises again, until the
+  // clk side acknowledges a copy of the new update.
   assign busy        = request || acknowledge_synced;
-  assign waiting     = request && !acknowledge_synced && (since_take == 3'd7);
-  assign take_update = ring_update && (!busy || waiting) && !ring_rst;
+  assign take_update = ring_update && (!busy || (since_take == 3'd7)) && !ring_rst;
 
   // Two shadows, written in turn. latest names the one written last, and
   // the clk side copies the one that its synchronized copy of latest names,
@@ -100,7 +115,7 @@ module ring_segment (
       request <= 1'b0;
     else if (take_update)
       request <= 1'b1;
-    else if (acknowledge_synced)
+    else if (done)
       request <= 1'b0;
   end
 
