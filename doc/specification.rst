@@ -431,19 +431,33 @@ The ``clk`` side copies the shadow that its synchronized pointer names
 into the holding register one ``clk`` edge after the synchronized request
 rises, at the second edge after ``rst_n`` while a request waits, and at
 each change of the synchronized pointer while the synchronized request is
-up, and acknowledges at the copy on the request. A pointer changed while
-``rst_n`` is low is taken by its first stage no later than the edge after
-the one at which the reset synchronizer takes ``rst_n`` high, so it has
-crossed by the first edge after ``rst_n``. Each copy thus takes the
-shadow that the update behind it wrote, with the new values at most 6
-``clk`` cycles after the update's edge. The acknowledge stays low while
-``rst_n`` is low, so the request stays up. While a request waits unacknowledged, an update 8 or
-more ``ring_clk`` cycles after the last one taken is still taken, into the
-other shadow, and one fewer than 8 cycles after it is ignored, so neither
-shadow is written twice within 16 cycles. An update never writes
-the shadow that the synchronized pointer names, so no copy is torn, also
-at the edge where the ``clk`` side leaves its reset. A ring reset clears
-the request at its first edge and moves the current values into the first
+up. A pointer changed while ``rst_n`` is low is taken by its first stage
+no later than the edge after the one at which the reset synchronizer
+takes ``rst_n`` high, so it has crossed by the first edge after
+``rst_n``. Each copy thus takes the shadow that the update behind it
+wrote, with the new values at most 6 ``clk`` cycles after the update's
+edge.
+
+The ``clk`` side acknowledges one edge after a copy on the request, and
+returns with the acknowledge the pointer as it stood at its last copy,
+through a synchronizer of its own on ``ring_clk``. The ring side ends the
+request only when the acknowledge is up and the returned pointer names
+the shadow written last. An acknowledge that is still up from an earlier
+copy, or that was raised before ``rst_n`` and is still crossing back, so
+ends no request for a later update. The acknowledge stays low while
+``rst_n`` is low. Outside a ring reset the request stays up until the
+``clk`` side has copied the update behind it.
+
+An update is taken when the handshake is idle, and in any state of the
+handshake once 8 or more ``ring_clk`` cycles have passed since the last
+update taken. One fewer than 8 cycles after it, an update that meets a
+busy handshake is ignored. An update taken while the request is up keeps
+it up, and one taken while an old acknowledge is still seen raises it
+again. The handshake takes at least 6 ``ring_clk`` cycles, so neither
+shadow is written twice within 12 cycles, and an update never writes the
+shadow that the synchronized pointer names. No copy is torn, also at the
+edge where the ``clk`` side leaves its reset. A ring reset clears the
+request at its first edge and moves the current values into the first
 shadow from its third edge, when the ``clk`` side no longer sees the
 request.
 
