@@ -48,6 +48,7 @@ module ring_values_tb;
   logic [CHAINS-1:0] scan_out;
 
   string       test;
+  real         clk_half_asked;
   string       case_path;
   int unsigned seed;
   int          faults;
@@ -81,9 +82,15 @@ module ring_values_tb;
   // Clocks
   // ==========================================================================
 
+  // +clk_half sets the clk half period in ns. One that is not positive is a
+  // fault, and the clock keeps the default.
+  real clk_half;
+
   initial begin
+    if (!$value$plusargs("clk_half=%f", clk_half) || clk_half <= 0.0)
+      clk_half = CLK_HALF;
     clk = 1'b0;
-    forever #(CLK_HALF) clk = ~clk;
+    forever #(clk_half) clk = ~clk;
   end
 
   initial begin
@@ -151,6 +158,7 @@ module ring_values_tb;
   int          release_edge;
   int          release_clk_edge;
   int          ring_edge;
+  real         ring_edge_time;
   int          accepted_edge;
   int          takes;
   int          take_edge    [0:7];
@@ -201,8 +209,10 @@ module ring_values_tb;
     end
   end
 
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_edge++;
+    ring_edge_time = $realtime;
+  end
 
   // ==========================================================================
   // Late synchronizer
@@ -213,21 +223,36 @@ module ring_values_tb;
   // resolves late would: just after the edge that takes a change, the stage
   // is forced back to its old value until before the next edge, which takes
   // the change again. The other synchronizer takes each change at once.
+  // +late=acknowledge and +late=acknowledge_latest do the same to a ring-side
+  // synchronizer, one ring_clk edge late, and +late=all to all four at once.
   string late_sync;
   int    late_changes;
+  int    request_late_changes;
+  int    latest_late_changes;
+  int    acknowledge_late_changes;
+  int    acknowledge_latest_late_changes;
   logic  request_stage_kept;
   logic  latest_stage_kept;
+  logic  acknowledge_stage_kept;
+  logic  acknowledge_latest_stage_kept;
   bit    request_stage_held;
   bit    latest_stage_held;
+  bit    acknowledge_stage_held;
+  bit    acknowledge_latest_stage_held;
+
+  function automatic bit late_on(input string name);
+    return late_sync == name || late_sync == "all";
+  endfunction
 
   always @(posedge clk) begin
     #0.05;
-    if (late_sync == "request") begin
+    if (late_on("request")) begin
       if (!request_stage_held &&
           u_dut.u_ring_holding.u_request_sync.first_stage !== request_stage_kept) begin
         force u_dut.u_ring_holding.u_request_sync.first_stage = request_stage_kept;
         request_stage_held = 1'b1;
         late_changes++;
+        request_late_changes++;
         #0.3;
         release u_dut.u_ring_holding.u_request_sync.first_stage;
       end else begin
@@ -239,17 +264,54 @@ module ring_values_tb;
 
   always @(posedge clk) begin
     #0.05;
-    if (late_sync == "latest") begin
+    if (late_on("latest")) begin
       if (!latest_stage_held &&
           u_dut.u_ring_holding.u_latest_sync.first_stage !== latest_stage_kept) begin
         force u_dut.u_ring_holding.u_latest_sync.first_stage = latest_stage_kept;
         latest_stage_held = 1'b1;
         late_changes++;
+        latest_late_changes++;
         #0.3;
         release u_dut.u_ring_holding.u_latest_sync.first_stage;
       end else begin
         latest_stage_held = 1'b0;
         latest_stage_kept = u_dut.u_ring_holding.u_latest_sync.first_stage;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    #0.05;
+    if (late_on("acknowledge")) begin
+      if (!acknowledge_stage_held &&
+          u_dut.u_ring_segment.u_acknowledge_sync.first_stage !== acknowledge_stage_kept) begin
+        force u_dut.u_ring_segment.u_acknowledge_sync.first_stage = acknowledge_stage_kept;
+        acknowledge_stage_held = 1'b1;
+        late_changes++;
+        acknowledge_late_changes++;
+        #0.3;
+        release u_dut.u_ring_segment.u_acknowledge_sync.first_stage;
+      end else begin
+        acknowledge_stage_held = 1'b0;
+        acknowledge_stage_kept = u_dut.u_ring_segment.u_acknowledge_sync.first_stage;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    #0.05;
+    if (late_on("acknowledge_latest")) begin
+      if (!acknowledge_latest_stage_held &&
+          u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage !== acknowledge_latest_stage_kept) begin
+        force u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage = acknowledge_latest_stage_kept;
+        acknowledge_latest_stage_held = 1'b1;
+        late_changes++;
+        acknowledge_latest_late_changes++;
+        #0.3;
+        release u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage;
+      end else begin
+        acknowledge_latest_stage_held = 1'b0;
+        acknowledge_latest_stage_kept = u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage;
       end
     end
   end
@@ -496,7 +558,7 @@ module ring_values_tb;
     @(posedge ring_clk);
     #1.0;
     ring_load(RING_B);
-    $display("ring_values_tb: B update sampled %0.3f us after Z", (update_time - (edges[2] - 0.5) * 2.0 * CLK_HALF) / 1000.0);
+    $display("ring_values_tb: B update sampled %0.3f us after Z", (update_time - (edges[2] - 0.5) * 2.0 * clk_half) / 1000.0);
     if (takes != 1 || passes_ended != 0)
       fault($sformatf("B update sampled after %0d pass starts and %0d pass ends, expected X running alone",
                       takes, passes_ended));
@@ -847,7 +909,7 @@ module ring_values_tb;
       @(posedge clk);
       if ($realtime > update_due)
         after++;
-      if ((d == 1 && $realtime < update_due && $realtime + 2.0 * CLK_HALF > update_due) ||
+      if ((d == 1 && $realtime < update_due && $realtime + 2.0 * clk_half > update_due) ||
           (d > 1 && after == d - 1))
         break;
     end
@@ -1085,55 +1147,376 @@ module ring_values_tb;
   // Case reset_window
   // ==========================================================================
 
-  // An update after rst_n while the handshake of an update taken during the
-  // reset completes. V1 is updated while rst_n alone is low, V2 is shifted
-  // in, and rst_n is released. V2 is updated w ring_clk edges after the
-  // ring side's synchronized acknowledge rises, for w = 0 to 4, each in a
-  // round of its own. V2 comes over 128 ring_clk cycles after V1, so it
-  // must be taken (interface, section 4.1), and the holding register must
-  // have V2 CROSS_CYCLES clk cycles later.
-  task automatic reset_window_round(input int w, input logic [127:0] first, input logic [127:0] second);
-    sync_round = $sformatf("reset_window, update %0d ring_clk edges after the acknowledge", w);
-    sync_reset = "alone";
-    sync_reset_apply(1'b1);
-    repeat (3) @(posedge ring_clk);
+  // An update after rst_n while the handshake of one taken during the reset
+  // ends. In each round V0 crosses, V1 is updated while rst_n is low, V2 is
+  // shifted in and rst_n rises. V2 is then updated at ring_clk edge k after
+  // rst_n, for k = 1 to WINDOW_EDGES, and in rounds (a), (b) and (c) at
+  // edges found from the handshake. V2 comes 128 or more ring_clk cycles
+  // after V1, so it must be taken and cross (interface, sections 4 and 4.1).
+  localparam int WINDOW_EDGES  = 20;
+  localparam int WINDOW_IDLE   = 40;
+  localparam int WINDOW_FIELDS = 24;
+  localparam int WINDOW_WAIT   = 12;
+
+  // Handshake states that an update can meet
+  localparam int STATE_WAITING = 0;
+  localparam int STATE_SEEN    = 1;
+  localparam int STATE_ENDING  = 2;
+  localparam int STATE_IDLE    = 3;
+
+  bit          window_watch;
+  logic [79:0] window_values [0:3];
+  string       window_names  [0:3];
+  int          window_shown;
+  int          window_first_edge;
+  int          window_last_edge;
+  int          window_last_shown;
+  int          window_faults;
+  int          window_faults_before;
+  string       window_round;
+  int          window_rise_edge;
+  int          window_state_met;
+  bit          window_states_hit [0:3];
+
+  function automatic string state_text(input int state);
+    case (state)
+      STATE_WAITING: return "request up, acknowledge not seen";
+      STATE_SEEN:    return "request up, acknowledge seen (a)";
+      STATE_ENDING:  return "request down, acknowledge seen (b)";
+      default:       return "request down, acknowledge not seen";
+    endcase
+  endfunction
+
+  // State that the next ring_clk edge meets
+  function automatic int window_state();
+    if (u_dut.u_ring_segment.request === 1'b1)
+      return (u_dut.u_ring_segment.acknowledge_synced === 1'b1) ? STATE_SEEN : STATE_WAITING;
+    return (u_dut.u_ring_segment.acknowledge_synced === 1'b1) ? STATE_ENDING : STATE_IDLE;
+  endfunction
+
+  // Holding register since rst_n last fell. It may show, in this order, the
+  // value from before the reset, zero, the first update and the last, and
+  // may skip any of them, but never shows one again after a later one, nor
+  // any other value. The check after clk edge n is of the value that a start
+  // accepted at edge n + 1 takes. From the value that edge 4 after rst_n
+  // takes, and 6 clk edges after an update's edge, that update or a later
+  // one must show.
+  always @(posedge clk) begin
+    logic [79:0] holding;
+    int          shown;
+    string       wrong;
+
+    #0.1;
+    holding = u_dut.u_ring_holding.holding;
+    if (window_watch) begin
+      shown = -1;
+      for (int i = 3; i >= 0; i--)
+        if (holding === window_values[i])
+          shown = i;
+
+      wrong = "";
+      if (shown < 0)
+        wrong = "a mix or a value it never had";
+      else if (shown < window_shown)
+        wrong = {window_names[shown], " after ", window_names[window_shown]};
+      else if (release_edge >= 3 && window_last_edge > 0 && clk_edge - window_last_edge >= 5 && shown < 3)
+        wrong = {window_names[shown], ", expected ", window_names[3]};
+      else if (release_edge >= 3 && window_first_edge > 0 && clk_edge - window_first_edge >= 5 && shown < 2)
+        wrong = {window_names[shown], ", expected ", window_names[2], " or ", window_names[3]};
+
+      if (shown > window_shown) begin
+        window_shown = shown;
+        if (shown == 3)
+          window_last_shown = clk_edge;
+      end
+      if (wrong != "") begin
+        window_faults++;
+        if (window_faults <= 3)
+          fault($sformatf("%s: holding register %s %s: %s", window_round, ring_text(holding),
+                          release_edge < 0 ? "while rst_n is low" :
+                          $sformatf("after clk edge %0d after rst_n", release_edge), wrong));
+      end
+    end
+  end
+
+  task automatic window_watch_start(input logic [79:0] old, input string old_name, input logic [79:0] first,
+                                    input string first_name, input logic [79:0] last);
+    window_values[0]  = old;
+    window_names[0]   = old_name;
+    window_values[1]  = '0;
+    window_names[1]   = "zero";
+    window_values[2]  = first;
+    window_names[2]   = first_name;
+    window_values[3]  = last;
+    window_names[3]   = "V2";
+    window_shown      = 0;
+    window_first_edge = 0;
+    window_last_edge  = 0;
+    window_last_shown = -1;
+    window_watch      = 1'b1;
+  endtask
+
+  // V0 crosses, rst_n falls 16 ring_clk cycles after its update, V1 is
+  // updated and V2 shifted in, and rst_n rises delay clk cycles after the
+  // last shift
+  task automatic window_prepare(input logic [127:0] zeroth, input logic [127:0] first,
+                                input logic [127:0] last, input int delay);
+    window_faults        = 0;
+    window_faults_before = faults;
+
+    // V0
+    @(posedge ring_clk);
+    #1.0;
+    ring_load(zeroth);
+    repeat (16) @(posedge ring_clk);
+    #1.0;
+    if (u_dut.u_ring_holding.holding !== zeroth[79:0] || u_dut.u_ring_segment.request !== 1'b0 ||
+        u_dut.u_ring_segment.acknowledge_synced !== 1'b0)
+      fault($sformatf("%s: V0 not crossed, or its handshake not ended, 16 ring_clk cycles after its update",
+                      window_round));
+
+    // rst_n low, V1, V2 shifted in
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    window_watch_start(zeroth[79:0], "V0", first[79:0], "V1", last[79:0]);
+    @(posedge ring_clk);
     #1.0;
     ring_load(first);
-    if (!update_in_reset)
-      fault($sformatf("%s: V1 sampled with rst_n high", sync_round));
+    window_first_edge = update_clk_edge;
+    if (!update_in_reset || u_dut.u_ring_segment.request !== 1'b1)
+      fault($sformatf("%s: V1 sampled with rst_n high, or its request not up", window_round));
     for (int i = 0; i < 128; i++) begin
       ring_shift = 1'b1;
-      ring_in    = second[i];
+      ring_in    = last[i];
       @(posedge ring_clk);
       #1.0;
     end
     ring_shift = 1'b0;
     ring_in    = 1'b0;
-    @(posedge clk);
+
+    // rst_n high
+    repeat (delay) @(posedge clk);
     #0.2;
-    rst_n = 1'b1;
-    wait (u_dut.u_ring_segment.acknowledge_synced === 1'b1);
-    repeat (w) @(posedge ring_clk);
-    #1.0;
-    ring_update = 1'b1;
+    rst_n            = 1'b1;
+    window_rise_edge = ring_edge;
+  endtask
+
+  // V2 updated at the next ring_clk edge, returning 1 ns after it
+  task automatic window_update();
+    logic latest_before;
+
+    window_state_met = window_state();
+    latest_before    = u_dut.u_ring_segment.latest;
+    update_due       = ring_edge_time + 2.0 * RING_HALF;
+    ring_update      = 1'b1;
     @(posedge ring_clk);
+    update_time      = $realtime;
+    update_clk_edge  = clk_edge;
+    update_in_reset  = (rst_n === 1'b0);
+    window_last_edge = clk_edge;
     #1.0;
     ring_update = 1'b0;
-    repeat (CROSS_CYCLES) @(posedge clk);
-    #0.1;
-    if (u_dut.u_ring_holding.holding !== second[79:0])
-      fault($sformatf("%s: holding register %s, expected V2 %s%s", sync_round,
-                      ring_text(u_dut.u_ring_holding.holding), ring_text(second[79:0]),
-                      u_dut.u_ring_holding.holding === first[79:0] ? " (it has V1: V2 was ignored)" : ""));
-    else
-      $display("ring_values_tb: %s: V2 taken", sync_round);
+    update_edge = ring_edge;
+    if (u_dut.u_ring_segment.latest === latest_before)
+      fault($sformatf("%s: V2 not taken, the update met %s", window_round, state_text(window_state_met)));
+  endtask
+
+  task automatic window_send_start();
+    takes        = 0;
+    result_beats = 0;
+    passes_ended = 0;
+    send(start_beat(1'b0, 0, ENTRIES, WINDOW_FIELDS), 1'b1);
+  endtask
+
+  // The pass and the holding register have V2
+  task automatic window_check_pass();
+    wait_passes(1, window_round);
+    if (takes != 1) begin
+      fault($sformatf("%s: %0d pass starts, expected 1", window_round, takes));
+    end else begin
+      if (take_ring[0] !== window_values[3])
+        fault($sformatf("%s: pass takes ring values %s%s, expected V2 %s", window_round, ring_text(take_ring[0]),
+                        take_ring[0] === window_values[2] ? {" (", window_names[2], ")"} : "",
+                        ring_text(window_values[3])));
+      if (take_holding[0] !== window_values[3])
+        fault($sformatf("%s: holding register %s when the pass starts, expected V2", window_round,
+                        ring_text(take_holding[0])));
+    end
+    if (result_beats != 3 * ENTRIES)
+      fault($sformatf("%s: %0d result beats, expected %0d", window_round, result_beats, 3 * ENTRIES));
+    #0.2;
+    if (u_dut.u_ring_holding.holding !== window_values[3])
+      fault($sformatf("%s: holding register %s after the pass, expected V2", window_round,
+                      ring_text(u_dut.u_ring_holding.holding)));
+    window_watch = 1'b0;
+    $display("ring_values_tb: %s: the update met %s, V2 in the holding register from clk edge %0d after it, pass takes %s, %0d faults",
+             window_round, state_text(window_state_met),
+             window_last_shown < 0 ? -1 : window_last_shown - window_last_edge,
+             take_ring[0] === window_values[3] ? "V2" : "other values", faults - window_faults_before);
+  endtask
+
+  // Sweep: V2 at ring_clk edge k after rst_n, then a start 40 idle ring_clk
+  // cycles later
+  task automatic window_sweep_round(input int round, input int k, input int delay);
+    window_round = $sformatf("reset_window, V2 at edge %0d, rst_n %0d clk cycles after the shifts", k, delay);
+    window_prepare(sync_value(3 * round), sync_value(3 * round + 1), sync_value(3 * round + 2), delay);
+    if (k > 1) begin
+      repeat (k - 1) @(posedge ring_clk);
+      #1.0;
+    end
+    window_update();
+    if (update_edge - window_rise_edge != k)
+      fault($sformatf("%s: update at ring_clk edge %0d after rst_n", window_round, update_edge - window_rise_edge));
+    window_states_hit[window_state_met] = 1'b1;
+
+    repeat (WINDOW_IDLE) @(posedge ring_clk);
+    #1.0;
+    @(posedge clk);
+    #0.2;
+    window_send_start();
+    window_check_pass();
+  endtask
+
+  // (a) A request falls only at an edge that samples acknowledge_synced
+  // high, so the edge after the one where acknowledge_synced rises meets
+  // the request up and the acknowledge seen.
+  // (b) The edge after the request falls samples the acknowledge that the
+  // first stage took one edge before the fall, while the clk side still
+  // held it, so it meets the request down and the acknowledge seen.
+  // A start accepted at clk edge 6 after V2's edge must take V2.
+  task automatic window_state_round(input int round, input int state, input int delay);
+    int waited;
+
+    window_round = $sformatf("reset_window, V2 meeting %s", state_text(state));
+    window_prepare(sync_value(3 * round), sync_value(3 * round + 1), sync_value(3 * round + 2), delay);
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      #1.0;
+      waited++;
+    end while (waited < WINDOW_WAIT &&
+               (state == STATE_SEEN ? u_dut.u_ring_segment.acknowledge_synced !== 1'b1 :
+                                      u_dut.u_ring_segment.request !== 1'b0));
+    if (waited >= WINDOW_WAIT)
+      fault($sformatf("%s: handshake of V1 not under way %0d ring_clk edges after rst_n", window_round, waited));
+
+    takes        = 0;
+    result_beats = 0;
+    passes_ended = 0;
+    fork
+      window_update();
+      sync_start_at(6);
+    join
+    if (window_state_met != state)
+      fault($sformatf("%s: the update met %s", window_round, state_text(window_state_met)));
+    if (beat_edge - update_clk_edge != 6)
+      fault($sformatf("%s: start accepted at clk edge %0d after the update, expected 6", window_round,
+                      beat_edge - update_clk_edge));
+    window_check_pass();
+  endtask
+
+  // (c) The clk side copies V1 at edge 3 after rst_n and raises its
+  // acknowledge. After the ring_clk edge whose first stage takes it, rst_n
+  // falls again so that its first low sample is the last clk edge before
+  // the next ring_clk edge, where V2 is updated. That edge meets the
+  // request up and passes V1's acknowledge to acknowledge_synced while the
+  // clk side is in reset, and only the returned latest keeps the request up
+  // for V2. rst_n is low for 8 clk cycles or, with hold, until hold ring_clk
+  // edges after the update, past the edge where that acknowledge would end
+  // the request. A start accepted at edge 4 after rst_n must take V2.
+  task automatic window_reset_round(input int round, input int delay, input int hold);
+    int waited;
+
+    window_round = $sformatf("reset_window (c), V2 during a second rst_n %s as V1's acknowledge crosses",
+                             hold == 0 ? "of 8 clk cycles" : $sformatf("to %0d ring_clk edges after it", hold));
+    window_prepare(sync_value(3 * round), sync_value(3 * round + 1), sync_value(3 * round + 2), delay);
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      #1.0;
+      waited++;
+    end while (waited < WINDOW_WAIT && u_dut.u_ring_segment.u_acknowledge_sync.first_stage !== 1'b1);
+    if (waited >= WINDOW_WAIT)
+      fault($sformatf("%s: acknowledge of V1 not taken in %0d ring_clk edges after rst_n", window_round, waited));
+
+    fork
+      begin
+        window_update();
+        if (!update_in_reset || u_dut.u_ring_segment.acknowledge_synced !== 1'b1)
+          fault($sformatf("%s: V2 sampled with rst_n %b, acknowledge_synced %b after it", window_round,
+                          rst_n, u_dut.u_ring_segment.acknowledge_synced));
+      end
+      begin
+        do begin
+          @(posedge clk);
+        end while ($realtime + 4.0 * clk_half < update_due);
+        #0.2;
+        if (u_dut.u_ring_segment.request !== 1'b1 || u_dut.u_ring_holding.acknowledge !== 1'b1 ||
+            u_dut.u_ring_segment.acknowledge_synced !== 1'b0)
+          fault($sformatf("%s: request %b, acknowledge %b, acknowledge_synced %b as rst_n falls, expected 1, 1, 0",
+                          window_round, u_dut.u_ring_segment.request, u_dut.u_ring_holding.acknowledge,
+                          u_dut.u_ring_segment.acknowledge_synced));
+        rst_n = 1'b0;
+        window_watch_start(window_values[2], "V1", window_values[2], "V1", window_values[3]);
+        if (hold == 0) begin
+          repeat (8) @(posedge clk);
+        end else begin
+          repeat (hold + 1) @(posedge ring_clk);
+          @(posedge clk);
+        end
+        #0.2;
+        rst_n = 1'b1;
+      end
+    join
+
+    wait (release_edge == 3);
+    #0.2;
+    window_send_start();
+    if (beat_edge - release_clk_edge != 4 || beat_edge - update_clk_edge < 6)
+      fault($sformatf("%s: start accepted at clk edge %0d after rst_n and %0d after the update, expected 4 and 6 or more",
+                      window_round, beat_edge - release_clk_edge, beat_edge - update_clk_edge));
+    window_check_pass();
   endtask
 
   task automatic reset_window();
-    watchdog_ns = 20000.0 + 12000.0 * 5;
+    int round;
+
+    if (!$value$plusargs("late=%s", late_sync))
+      late_sync = "none";
+    if (late_sync != "none" && late_sync != "request" && late_sync != "latest" && late_sync != "acknowledge" &&
+        late_sync != "acknowledge_latest" && late_sync != "all")
+      fault({"unknown late synchronizer ", late_sync});
+    $display("ring_values_tb: reset_window, late synchronizer %s, clk half period %0.4f ns", late_sync, clk_half);
+    watchdog_ns = 40000.0 + (WINDOW_EDGES + 4) * (12000.0 + 1000.0 * clk_half / CLK_HALF);
+    late_changes = 0;
     power_up(RING_A);
-    for (int w = 0; w <= 4; w++)
-      reset_window_round(w, sync_value(2 * w + 1), sync_value(2 * w + 2));
+
+    // Sweep
+    for (int k = 1; k <= WINDOW_EDGES; k++)
+      window_sweep_round(k, k, 4 + (7 * k) % 20);
+    for (int i = 0; i < 4; i++)
+      if (!window_states_hit[i])
+        fault({"reset_window: no update of the sweep met ", state_text(i)});
+
+    // States (a), (b) and (c)
+    round = WINDOW_EDGES + 1;
+    window_state_round(round, STATE_SEEN, 4 + (7 * round) % 20);
+    round++;
+    window_state_round(round, STATE_ENDING, 4 + (7 * round) % 20);
+    round++;
+    window_reset_round(round, 4 + (7 * round) % 20, 0);
+    round++;
+    window_reset_round(round, 4 + (7 * round) % 20, 2);
+
+    // Every late synchronizer delayed a change
+    if ((late_on("request") && request_late_changes == 0) || (late_on("latest") && latest_late_changes == 0) ||
+        (late_on("acknowledge") && acknowledge_late_changes == 0) ||
+        (late_on("acknowledge_latest") && acknowledge_latest_late_changes == 0))
+      fault($sformatf("a late synchronizer took no change (request %0d, latest %0d, acknowledge %0d, acknowledge_latest %0d)",
+                      request_late_changes, latest_late_changes, acknowledge_late_changes,
+                      acknowledge_latest_late_changes));
+    $display("ring_values_tb: %0d changes taken one edge late", late_changes);
   endtask
 
   // ==========================================================================
@@ -1155,6 +1538,7 @@ module ring_values_tb;
     ready_watch      = 1'b0;
     holding_watch    = 1'b0;
     sync_watch       = 1'b0;
+    window_watch     = 1'b0;
     late_sync        = "none";
     if (!$value$plusargs("test=%s", test))
       test = "queued_start";
@@ -1162,6 +1546,8 @@ module ring_values_tb;
       seed = 1;
     if (!$value$plusargs("cases=%s", case_path))
       case_path = "tests/cases/workload";
+    if ($value$plusargs("clk_half=%f", clk_half_asked) && clk_half_asked <= 0.0)
+      fault($sformatf("clk half period %0.4f ns", clk_half_asked));
     random_state = seed ^ 32'h9e37_79b9;
     if (random_state == 0)
       random_state = 1;
