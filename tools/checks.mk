@@ -177,6 +177,13 @@ RING_SYNC_RUNS := $(foreach reset,alone both,$(foreach late,none request latest,
                   $(foreach late,request latest,$(foreach d,1 2 3 4 5 6 7 8,power-$(late)-$(d))) \
                   $(foreach d,1 2 3 4 5 6 7 8,power-latest-$(d)-drawn)
 
+# Case reset_window, an update across the end of the handshake after rst_n:
+# LATE-HALF. No synchronizer late, each of the four late (the clk side's
+# request and latest, the ring side's acknowledge and returned latest) and
+# all four late, with clk at 941 ps and at the interface's bound of 3.9 ns
+# (HALF is the clk half period in ns).
+RING_WINDOW_RUNS := $(foreach half,0.4705 1.95,$(foreach late,none request latest acknowledge acknowledge_latest all,$(late)-$(half)))
+
 check-ring-values: $(if $(CHECK_ECO2),eco-source)
 	@mkdir -p $(CHECK_DIR)/ring_values
 	@status=0; for test in $(RING_VALUES_CASES); do \
@@ -201,6 +208,18 @@ check-ring-values: $(if $(CHECK_ECO2),eco-source)
 	    echo "ring_values sync_order $$run: PASS"; \
 	  else \
 	    grep -h "FAULT\|RING VALUES\|ERROR" $$log | head -5; echo "ring_values sync_order $$run: FAIL"; status=1; \
+	  fi; \
+	done; \
+	for run in $(RING_WINDOW_RUNS); do \
+	  set -- $$(echo $$run | tr '-' ' '); \
+	  log=$(CHECK_LOGS)/ring_values/reset_window-$$run.log; \
+	  ( cd $(CHECK_BENCH) && $(CHECK_PIN) $(CHECK_SIM) --top ring_values_tb --seed $(SIM_SEED) --threads $(CHECK_THREADS) \
+	    +test=reset_window +late=$$1 +clk_half=$$2 $(TOP_RTL) $(wildcard tb/models/*.sv) \
+	    $(CURDIR)/tests/bench/ring_values_tb.sv ) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "RING VALUES PASS reset_window" $$log; then \
+	    echo "ring_values reset_window $$run: PASS"; \
+	  else \
+	    grep -h "FAULT\|RING VALUES\|ERROR" $$log | head -5; echo "ring_values reset_window $$run: FAIL"; status=1; \
 	  fi; \
 	done; exit $$status
 
