@@ -128,6 +128,20 @@ floorplan-top:  synth-top
 endif
 
 # ----------------------------------------------------------------------------
+# Ring handshake property check
+# ----------------------------------------------------------------------------
+
+# The proof and the reached states of the ring handshake, one solver at a
+# time. sby ends with a non-zero status unless every task passes.
+RING_FORMAL_OUT := $(BUILD)/ring_formal
+
+.PHONY: check-ring-formal
+
+check-ring-formal:
+	@rm -rf $(RING_FORMAL_OUT) && mkdir -p $(RING_FORMAL_OUT)
+	cd tests/formal && taskset -c $(CHECK_CPUS) sby -j 1 --prefix $(CURDIR)/$(RING_FORMAL_OUT)/ring_handshake -f ring_handshake.sby
+
+# ----------------------------------------------------------------------------
 # Top-level targets
 # ----------------------------------------------------------------------------
 
@@ -312,6 +326,7 @@ help:
 	  eco-pins-top   "the top's metal-only pin ECO on its final database, into $(BUILD)/ithaca_fpa_eco1" \
 	  eco-tags-top   "the record-tag ECO on the routed top after the pin stage, into $(BUILD)/$(ECO2_LEVEL), run by hand" \
 	  signoff        "layout of every grade, the sign-off of the five levels, release 1.1's top's second DRC draw and the project checks" \
+	  check-ring-formal "proof and reached states of the ring handshake into $(BUILD)/ring_formal" \
 	  checks         "the project's own checks: scan, reset, Vt, relays, skew, flat timing, floorplan and notch (GRADE=1125mhz for the grade, ECO2=1 for its ECO level)" \
 	  handoff        "hand-off views of both levels into $(BUILD)/handoff (GRADE=1125mhz: handoff_1125mhz, ECO2=1: handoff..._eco2), their read-back checks, and those on damaged views" \
 	  handoff-check  "read-back checks of the hand-off views" \
