@@ -74,8 +74,8 @@ module ithaca_fpa #(
   logic [79:0] ring_shadow_b;
   logic        ring_latest;
   logic        ring_request;
-  logic        ring_acknowledge;
-  logic        ring_acknowledge_latest;
+  logic        ring_acknowledge_a;
+  logic        ring_acknowledge_b;
   logic [79:0] ring_values;
 
   ring_segment u_ring_segment (
@@ -89,8 +89,8 @@ module ithaca_fpa #(
     .shadow_b           (ring_shadow_b),
     .latest             (ring_latest),
     .request            (ring_request),
-    .acknowledge        (ring_acknowledge),
-    .acknowledge_latest (ring_acknowledge_latest)
+    .acknowledge_a      (ring_acknowledge_a),
+    .acknowledge_b      (ring_acknowledge_b)
   );
 
   ring_holding u_ring_holding (
@@ -100,8 +100,8 @@ module ithaca_fpa #(
     .latest             (ring_latest),
     .shadow_a           (ring_shadow_a),
     .shadow_b           (ring_shadow_b),
-    .acknowledge        (ring_acknowledge),
-    .acknowledge_latest (ring_acknowledge_latest),
+    .acknowledge_a      (ring_acknowledge_a),
+    .acknowledge_b      (ring_acknowledge_b),
     .holding            (ring_values)
   );
 

@@ -9,8 +9,8 @@ module ring_holding (
   input  logic        latest,
   input  logic [79:0] shadow_a,
   input  logic [79:0] shadow_b,
-  output logic        acknowledge,
-  output logic        acknowledge_latest,
+  output logic        acknowledge_a,
+  output logic        acknowledge_b,
   output logic [79:0] holding
 );
 
@@ -21,7 +21,8 @@ module ring_holding (
   logic latest_synced;
   logic latest_previous;
   logic copy;
-  logic copied_latest;
+  logic copied_b;
+  logic copied_b_next;
 
   cell_sync u_request_sync (
     .clk      (clk),
@@ -75,18 +76,28 @@ module ring_holding (
       holding <= latest_synced ? shadow_b : shadow_a;
   end
 
-  // The value of latest_synced at the last copy goes back with the
-  // acknowledge, which rises one clk edge after the copy, so that the ring
-  // side ends a request only when the shadow that it wrote last has been
-  // copied. It has no reset: a reset value could name that shadow while an
-  // acknowledge from before rst_n is still crossing. The acknowledge is low
-  // from reset until the first copy.
+  // Shadow of the last copy, with no reset: the acknowledges are low from
+  // reset until the first copy sets it
   always_ff @(posedge clk) begin
     if (copy && !rst)
-      copied_latest <= latest_synced;
+      copied_b <= latest_synced;
   end
 
-  assign acknowledge        = request_seen;
-  assign acknowledge_latest = copied_latest;
+  assign copied_b_next = copy ? latest_synced : copied_b;
+
+  // One acknowledge for each shadow, each a register of its own. The ring
+  // side ends a request only on the acknowledge of the shadow that it wrote
+  // last, so an acknowledge of an earlier copy ends no request for a later
+  // update. A single acknowledge with a shadow bit beside it could be seen
+  // with the bit of an older copy when the two synchronizers resolve apart.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acknowledge_a <= 1'b0;
+      acknowledge_b <= 1'b0;
+    end else begin
+      acknowledge_a <= request_delayed && awake && !copied_b_next;
+      acknowledge_b <= request_delayed && awake && copied_b_next;
+    end
+  end
 
 endmodule

@@ -13,14 +13,14 @@ module ring_segment (
   output logic [79:0] shadow_b,
   output logic        latest,
   output logic        request,
-  input  logic        acknowledge,
-  input  logic        acknowledge_latest
+  input  logic        acknowledge_a,
+  input  logic        acknowledge_b
 );
 
   logic [127:0] segment;
   logic [79:0]  shadow;
-  logic         acknowledge_synced;
-  logic         acknowledge_latest_synced;
+  logic         acknowledge_a_synced;
+  logic         acknowledge_b_synced;
   logic         done;
   logic         busy;
   logic [2:0]   since_take;
@@ -38,16 +38,16 @@ module ring_segment (
 
   assign ring_out = segment[0];
 
-  cell_sync u_acknowledge_sync (
+  cell_sync u_acknowledge_a_sync (
     .clk      (ring_clk),
-    .data_in  (acknowledge),
-    .data_out (acknowledge_synced)
+    .data_in  (acknowledge_a),
+    .data_out (acknowledge_a_synced)
   );
 
-  cell_sync u_acknowledge_latest_sync (
+  cell_sync u_acknowledge_b_sync (
     .clk      (ring_clk),
-    .data_in  (acknowledge_latest),
-    .data_out (acknowledge_latest_synced)
+    .data_in  (acknowledge_b),
+    .data_out (acknowledge_b_synced)
   );
 
   // Ring cycles since the last update taken, up to 7
@@ -60,19 +60,17 @@ module ring_segment (
       since_take <= since_take + 3'd1;
   end
 
-  // The clk side returns with its acknowledge the value of latest at its
-  // last copy. The request ends only on an acknowledge of a copy that names
-  // the shadow written last, so an acknowledge that is still up from an
-  // earlier copy, or from before an rst_n, ends no request for a later
-  // update. acknowledge_latest changes only at a copy, and at the copy that
-  // raises the acknowledge it changes one clk edge before the acknowledge.
-  assign done = acknowledge_synced && (acknowledge_latest_synced == latest);
+  // The clk side acknowledges a copy of shadow a or of shadow b on a line
+  // of its own. Only the acknowledge of the shadow written last ends the
+  // request, so one still up from an earlier copy, or raised before rst_n
+  // and still crossing, ends no request for a later update.
+  assign done = latest ? acknowledge_b_synced : acknowledge_a_synced;
 
   // An update is taken once the previous one has completed its handshake,
   // and 8 or more ring cycles after the last one taken whatever state the
   // handshake is in. The request then stays up, or rises again, until the
   // clk side acknowledges a copy of the new update.
-  assign busy        = request || acknowledge_synced;
+  assign busy        = request || acknowledge_a_synced || acknowledge_b_synced;
   assign take_update = ring_update && (!busy || (since_take == 3'd7)) && !ring_rst;
 
   // Two shadows, written in turn. latest names the one written last, and
