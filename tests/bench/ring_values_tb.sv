@@ -218,27 +218,31 @@ module ring_values_tb;
   // Late synchronizer
   // ==========================================================================
 
+  // Either shadow's acknowledge, on the clk side and as the ring side sees it
+  wire acknowledge_up   = u_dut.u_ring_holding.acknowledge_a | u_dut.u_ring_holding.acknowledge_b;
+  wire acknowledge_seen = u_dut.u_ring_segment.acknowledge_a_synced | u_dut.u_ring_segment.acknowledge_b_synced;
+
   // +late=request or +late=latest makes the first stage of that clk-side
   // synchronizer take every change one clk edge late, as a first stage that
   // resolves late would: just after the edge that takes a change, the stage
   // is forced back to its old value until before the next edge, which takes
   // the change again. The other synchronizer takes each change at once.
-  // +late=acknowledge and +late=acknowledge_latest do the same to a ring-side
+  // +late=acknowledge_a and +late=acknowledge_b do the same to a ring-side
   // synchronizer, one ring_clk edge late, and +late=all to all four at once.
   string late_sync;
   int    late_changes;
   int    request_late_changes;
   int    latest_late_changes;
-  int    acknowledge_late_changes;
-  int    acknowledge_latest_late_changes;
+  int    acknowledge_a_late_changes;
+  int    acknowledge_b_late_changes;
   logic  request_stage_kept;
   logic  latest_stage_kept;
-  logic  acknowledge_stage_kept;
-  logic  acknowledge_latest_stage_kept;
+  logic  acknowledge_a_stage_kept;
+  logic  acknowledge_b_stage_kept;
   bit    request_stage_held;
   bit    latest_stage_held;
-  bit    acknowledge_stage_held;
-  bit    acknowledge_latest_stage_held;
+  bit    acknowledge_a_stage_held;
+  bit    acknowledge_b_stage_held;
 
   function automatic bit late_on(input string name);
     return late_sync == name || late_sync == "all";
@@ -282,36 +286,36 @@ module ring_values_tb;
 
   always @(posedge ring_clk) begin
     #0.05;
-    if (late_on("acknowledge")) begin
-      if (!acknowledge_stage_held &&
-          u_dut.u_ring_segment.u_acknowledge_sync.first_stage !== acknowledge_stage_kept) begin
-        force u_dut.u_ring_segment.u_acknowledge_sync.first_stage = acknowledge_stage_kept;
-        acknowledge_stage_held = 1'b1;
+    if (late_on("acknowledge_a")) begin
+      if (!acknowledge_a_stage_held &&
+          u_dut.u_ring_segment.u_acknowledge_a_sync.first_stage !== acknowledge_a_stage_kept) begin
+        force u_dut.u_ring_segment.u_acknowledge_a_sync.first_stage = acknowledge_a_stage_kept;
+        acknowledge_a_stage_held = 1'b1;
         late_changes++;
-        acknowledge_late_changes++;
+        acknowledge_a_late_changes++;
         #0.3;
-        release u_dut.u_ring_segment.u_acknowledge_sync.first_stage;
+        release u_dut.u_ring_segment.u_acknowledge_a_sync.first_stage;
       end else begin
-        acknowledge_stage_held = 1'b0;
-        acknowledge_stage_kept = u_dut.u_ring_segment.u_acknowledge_sync.first_stage;
+        acknowledge_a_stage_held = 1'b0;
+        acknowledge_a_stage_kept = u_dut.u_ring_segment.u_acknowledge_a_sync.first_stage;
       end
     end
   end
 
   always @(posedge ring_clk) begin
     #0.05;
-    if (late_on("acknowledge_latest")) begin
-      if (!acknowledge_latest_stage_held &&
-          u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage !== acknowledge_latest_stage_kept) begin
-        force u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage = acknowledge_latest_stage_kept;
-        acknowledge_latest_stage_held = 1'b1;
+    if (late_on("acknowledge_b")) begin
+      if (!acknowledge_b_stage_held &&
+          u_dut.u_ring_segment.u_acknowledge_b_sync.first_stage !== acknowledge_b_stage_kept) begin
+        force u_dut.u_ring_segment.u_acknowledge_b_sync.first_stage = acknowledge_b_stage_kept;
+        acknowledge_b_stage_held = 1'b1;
         late_changes++;
-        acknowledge_latest_late_changes++;
+        acknowledge_b_late_changes++;
         #0.3;
-        release u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage;
+        release u_dut.u_ring_segment.u_acknowledge_b_sync.first_stage;
       end else begin
-        acknowledge_latest_stage_held = 1'b0;
-        acknowledge_latest_stage_kept = u_dut.u_ring_segment.u_acknowledge_latest_sync.first_stage;
+        acknowledge_b_stage_held = 1'b0;
+        acknowledge_b_stage_kept = u_dut.u_ring_segment.u_acknowledge_b_sync.first_stage;
       end
     end
   end
@@ -877,7 +881,7 @@ module ring_values_tb;
   // keep_low.
   task automatic sync_reset_apply(input bit keep_low);
     repeat (16) @(posedge ring_clk);
-    if (u_dut.u_ring_segment.request !== 1'b0 || u_dut.u_ring_holding.acknowledge !== 1'b0)
+    if (u_dut.u_ring_segment.request !== 1'b0 || acknowledge_up !== 1'b0)
       fault($sformatf("%s: handshake not ended before the reset", sync_round));
     @(posedge clk);
     #0.2;
@@ -1190,8 +1194,8 @@ module ring_values_tb;
   // State that the next ring_clk edge meets
   function automatic int window_state();
     if (u_dut.u_ring_segment.request === 1'b1)
-      return (u_dut.u_ring_segment.acknowledge_synced === 1'b1) ? STATE_SEEN : STATE_WAITING;
-    return (u_dut.u_ring_segment.acknowledge_synced === 1'b1) ? STATE_ENDING : STATE_IDLE;
+      return (acknowledge_seen === 1'b1) ? STATE_SEEN : STATE_WAITING;
+    return (acknowledge_seen === 1'b1) ? STATE_ENDING : STATE_IDLE;
   endfunction
 
   // Holding register since rst_n last fell. It may show, in this order, the
@@ -1271,7 +1275,7 @@ module ring_values_tb;
     repeat (16) @(posedge ring_clk);
     #1.0;
     if (u_dut.u_ring_holding.holding !== zeroth[79:0] || u_dut.u_ring_segment.request !== 1'b0 ||
-        u_dut.u_ring_segment.acknowledge_synced !== 1'b0)
+        acknowledge_seen !== 1'b0)
       fault($sformatf("%s: V0 not crossed, or its handshake not ended, 16 ring_clk cycles after its update",
                       window_round));
 
@@ -1396,7 +1400,7 @@ module ring_values_tb;
       #1.0;
       waited++;
     end while (waited < WINDOW_WAIT &&
-               (state == STATE_SEEN ? u_dut.u_ring_segment.acknowledge_synced !== 1'b1 :
+               (state == STATE_SEEN ? acknowledge_seen !== 1'b1 :
                                       u_dut.u_ring_segment.request !== 1'b0));
     if (waited >= WINDOW_WAIT)
       fault($sformatf("%s: handshake of V1 not under way %0d ring_clk edges after rst_n", window_round, waited));
@@ -1436,27 +1440,27 @@ module ring_values_tb;
       @(posedge ring_clk);
       #1.0;
       waited++;
-    end while (waited < WINDOW_WAIT && u_dut.u_ring_segment.u_acknowledge_sync.first_stage !== 1'b1);
+    end while (waited < WINDOW_WAIT && u_dut.u_ring_segment.u_acknowledge_a_sync.first_stage !== 1'b1 && u_dut.u_ring_segment.u_acknowledge_b_sync.first_stage !== 1'b1);
     if (waited >= WINDOW_WAIT)
       fault($sformatf("%s: acknowledge of V1 not taken in %0d ring_clk edges after rst_n", window_round, waited));
 
     fork
       begin
         window_update();
-        if (!update_in_reset || u_dut.u_ring_segment.acknowledge_synced !== 1'b1)
+        if (!update_in_reset || acknowledge_seen !== 1'b1)
           fault($sformatf("%s: V2 sampled with rst_n %b, acknowledge_synced %b after it", window_round,
-                          rst_n, u_dut.u_ring_segment.acknowledge_synced));
+                          rst_n, acknowledge_seen));
       end
       begin
         do begin
           @(posedge clk);
         end while ($realtime + 4.0 * clk_half < update_due);
         #0.2;
-        if (u_dut.u_ring_segment.request !== 1'b1 || u_dut.u_ring_holding.acknowledge !== 1'b1 ||
-            u_dut.u_ring_segment.acknowledge_synced !== 1'b0)
+        if (u_dut.u_ring_segment.request !== 1'b1 || acknowledge_up !== 1'b1 ||
+            acknowledge_seen !== 1'b0)
           fault($sformatf("%s: request %b, acknowledge %b, acknowledge_synced %b as rst_n falls, expected 1, 1, 0",
-                          window_round, u_dut.u_ring_segment.request, u_dut.u_ring_holding.acknowledge,
-                          u_dut.u_ring_segment.acknowledge_synced));
+                          window_round, u_dut.u_ring_segment.request, acknowledge_up,
+                          acknowledge_seen));
         rst_n = 1'b0;
         window_watch_start(window_values[2], "V1", window_values[2], "V1", window_values[3]);
         if (hold == 0) begin
@@ -1484,8 +1488,8 @@ module ring_values_tb;
 
     if (!$value$plusargs("late=%s", late_sync))
       late_sync = "none";
-    if (late_sync != "none" && late_sync != "request" && late_sync != "latest" && late_sync != "acknowledge" &&
-        late_sync != "acknowledge_latest" && late_sync != "all")
+    if (late_sync != "none" && late_sync != "request" && late_sync != "latest" && late_sync != "acknowledge_a" &&
+        late_sync != "acknowledge_b" && late_sync != "all")
       fault({"unknown late synchronizer ", late_sync});
     $display("ring_values_tb: reset_window, late synchronizer %s, clk half period %0.4f ns", late_sync, clk_half);
     watchdog_ns = 40000.0 + (WINDOW_EDGES + 4) * (12000.0 + 1000.0 * clk_half / CLK_HALF);
@@ -1511,11 +1515,11 @@ module ring_values_tb;
 
     // Every late synchronizer delayed a change
     if ((late_on("request") && request_late_changes == 0) || (late_on("latest") && latest_late_changes == 0) ||
-        (late_on("acknowledge") && acknowledge_late_changes == 0) ||
-        (late_on("acknowledge_latest") && acknowledge_latest_late_changes == 0))
-      fault($sformatf("a late synchronizer took no change (request %0d, latest %0d, acknowledge %0d, acknowledge_latest %0d)",
-                      request_late_changes, latest_late_changes, acknowledge_late_changes,
-                      acknowledge_latest_late_changes));
+        (late_on("acknowledge_a") && acknowledge_a_late_changes == 0) ||
+        (late_on("acknowledge_b") && acknowledge_b_late_changes == 0))
+      fault($sformatf("a late synchronizer took no change (request %0d, latest %0d, acknowledge_a %0d, acknowledge_b %0d)",
+                      request_late_changes, latest_late_changes, acknowledge_a_late_changes,
+                      acknowledge_b_late_changes));
     $display("ring_values_tb: %0d changes taken one edge late", late_changes);
   endtask
 
