@@ -29,8 +29,8 @@ module ring_handshake_formal (
   logic [79:0] shadow_b;
   logic        latest;
   logic        request;
-  logic        acknowledge;
-  logic        acknowledge_latest;
+  logic        acknowledge_a;
+  logic        acknowledge_b;
   logic [79:0] holding;
 
   cell_reset_sync u_reset_sync (
@@ -56,8 +56,8 @@ module ring_handshake_formal (
     .shadow_b           (shadow_b),
     .latest             (latest),
     .request            (request),
-    .acknowledge        (acknowledge),
-    .acknowledge_latest (acknowledge_latest)
+    .acknowledge_a      (acknowledge_a),
+    .acknowledge_b      (acknowledge_b)
   );
 
   ring_holding u_ring_holding (
@@ -67,8 +67,8 @@ module ring_handshake_formal (
     .latest             (latest),
     .shadow_a           (shadow_a),
     .shadow_b           (shadow_b),
-    .acknowledge        (acknowledge),
-    .acknowledge_latest (acknowledge_latest),
+    .acknowledge_a      (acknowledge_a),
+    .acknowledge_b      (acknowledge_b),
     .holding            (holding)
   );
 
@@ -343,7 +343,7 @@ module ring_handshake_formal (
   end
 
   // With both sides out of reset, a new copy is made by the clk edge
-  // before the next ring_clk edge, its acknowledge and copied value are
+  // before the next ring_clk edge, the acknowledge of its shadow is
   // synchronized by ring_clk edge 3 at the latest, and the request falls
   // at edge 4
   always_comb begin
@@ -358,7 +358,7 @@ module ring_handshake_formal (
   always_comb begin
     cover (watching && reset_take && released && clk && (edges_after_release == 3'd4) &&
            (clk_edges_after_take >= 3'd5));
-    cover (settled && ring_clk && take && u_ring_segment.acknowledge_synced);
+    cover (settled && ring_clk && take && (u_ring_segment.acknowledge_a_synced || u_ring_segment.acknowledge_b_synced));
     cover (settled && ring_clk && request && (request_age == 3'd3));
   end
 
