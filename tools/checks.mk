@@ -41,8 +41,8 @@ check_spef     = $(firstword $(wildcard $(BUILD)/$(1)/final.spef \
 .PHONY: checks check-scan check-scan-tile check-scan-top check-reset-x check-reset-random check-ring-values \
         check-vt check-relays check-skew check-flat-timing check-netlists
 
-checks: check-scan check-reset-x check-reset-random check-ring-values check-vt check-relays check-skew \
-        check-flat-timing check-floorplan check-floorplan-damaged
+checks: check-scan check-reset-x check-reset-random check-ring-values check-ring-formal check-vt check-relays \
+        check-skew check-flat-timing check-floorplan check-floorplan-damaged
 
 # ----------------------------------------------------------------------------
 # Libraries and cell models
@@ -179,10 +179,10 @@ RING_SYNC_RUNS := $(foreach reset,alone both,$(foreach late,none request latest,
 
 # Case reset_window, an update across the end of the handshake after rst_n:
 # LATE-HALF. No synchronizer late, each of the four late (the clk side's
-# request and latest, the ring side's acknowledge and returned latest) and
+# request and latest, the ring side's acknowledges of shadows a and b) and
 # all four late, with clk at 941 ps and at the interface's bound of 3.9 ns
 # (HALF is the clk half period in ns).
-RING_WINDOW_RUNS := $(foreach half,0.4705 1.95,$(foreach late,none request latest acknowledge acknowledge_latest all,$(late)-$(half)))
+RING_WINDOW_RUNS := $(foreach half,0.4705 1.95,$(foreach late,none request latest acknowledge_a acknowledge_b all,$(late)-$(half)))
 
 check-ring-values: $(if $(CHECK_ECO2),eco-source)
 	@mkdir -p $(CHECK_DIR)/ring_values
