@@ -438,15 +438,15 @@ takes ``rst_n`` high, so it has crossed by the first edge after
 wrote, with the new values at most 6 ``clk`` cycles after the update's
 edge.
 
-The ``clk`` side acknowledges one edge after a copy on the request, and
-returns with the acknowledge the pointer as it stood at its last copy,
-through a synchronizer of its own on ``ring_clk``. The ring side ends the
-request only when the acknowledge is up and the returned pointer names
-the shadow written last. An acknowledge that is still up from an earlier
-copy, or that was raised before ``rst_n`` and is still crossing back, so
-ends no request for a later update. The acknowledge stays low while
-``rst_n`` is low. Outside a ring reset the request stays up until the
-``clk`` side has copied the update behind it.
+The ``clk`` side acknowledges a copy of each shadow on a line of its own,
+from the edge of the copy while the request is seen, and each line
+crosses to ``ring_clk`` through a synchronizer of its own. The ring side
+ends the request only on the acknowledge of the shadow written last. An
+acknowledge that is still up from an earlier copy, or that was raised
+before ``rst_n`` and is still crossing back, so ends no request for a
+later update. Both acknowledges are low while ``rst_n`` is low. Outside a
+ring reset the request stays up until the ``clk`` side has copied the
+update behind it.
 
 An update is taken when the handshake is idle, and in any state of the
 handshake once 8 or more ``ring_clk`` cycles have passed since the last

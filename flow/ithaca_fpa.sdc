@@ -186,11 +186,9 @@ set clk_registers  [all_registers -clock clk]
 set_max_delay -ignore_clock_latency $clk_period -from $ring_registers -to $clk_registers
 set_false_path -hold -from $ring_registers -to $clk_registers
 
-# The acknowledge and the pointer of the last copy reach ring_clk through
-# two-flop synchronizers of their own, and the ring side ends a request only
-# when both agree, so a first stage that resolves a cycle late only delays
-# the end. The pointer changes at the copy, one clk edge before the
-# acknowledge rises. The bound of one clk period keeps each well inside a
-# ring_clk cycle, and there is no hold check across the crossing.
+# The acknowledges of shadows a and b reach ring_clk through two-flop
+# synchronizers of their own, and only that of the shadow written last ends
+# a request. The bound of one clk period keeps each well inside a ring_clk
+# cycle, and there is no hold check across the crossing.
 set_max_delay -ignore_clock_latency $clk_period -from $clk_registers -to $ring_registers
 set_false_path -hold -from $clk_registers -to $ring_registers

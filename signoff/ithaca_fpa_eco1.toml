@@ -117,13 +117,8 @@ reason = "pointer to the shadow written last, into the clk domain; its first sta
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_holding.request_seen"]
-reason = "acknowledge back into the ring domain; it ends the request only together with the pointer of the last copy, which names the shadow written last"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ring_holding.copied_latest"]
-reason = "pointer of the clk side's last copy, back into the ring domain beside the acknowledge; it changes only at a copy, one clk edge before the acknowledge rises at a copy on the request, so an acknowledge that is still up from an earlier copy or from before rst_n ends no request for a later update, and a first stage that resolves a cycle late only delays the end of the request"
+from   = ["u_ring_holding.acknowledge_a", "u_ring_holding.acknowledge_b"]
+reason = "acknowledges of a copy of shadow a and of shadow b, each back into the ring domain on its own; only the one of the shadow written last ends the request, and each rises only at a copy of its shadow, so an acknowledge still up from an earlier copy or from before rst_n ends no request for a later update"
 
 [[crossing]]
 scheme = "qualified"
