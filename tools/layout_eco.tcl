@@ -7,7 +7,8 @@
 # project's own SDC, as sign-off times them. The flow's two-corner session
 # with its written SDC read hold 20 ps worse and setup 30 ps better than
 # sign-off on the tile. Pass slow repairs setup and hold at the slow
-# corner, pass fast repairs hold to 3 ps at the fast one, and pass check
+# corner, pass fast repairs hold at the fast one to ECO_HOLD_MARGIN ps (3 ps
+# unless the level's settings give another), and pass check
 # reads the slow corner again after the hold repair and mends pins that
 # the hold buffers put over the slew or capacitance limit. Each pass reports its
 # figures before and after; the slow pass also repairs pins over the slew
@@ -17,7 +18,7 @@
 set eco_pass    $::env(ECO_PASS)
 set eco_corner  [expr {$eco_pass eq "fast" ? "fast" : "slow"}]
 set eco_rules   $::env(RCX_RULES)
-set hold_margin 3.0
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
 
 foreach lib $::env([string toupper $eco_corner]_LIB_FILES) {
   read_liberty $lib
