@@ -88,6 +88,11 @@ export CLOSING_SDC_FILE     = $(PROJECT_DIR)/flow/ithaca_fpa.sdc
 export SETUP_SLACK_MARGIN   = 10
 export HOLD_SLACK_MARGIN    = 10
 
+# The routed-database ECO repairs the top's hold at the fast corner to 8 ps.
+# On the 888 ps top of run 22 sign-off read a relay B path into a tile's
+# bc_mass at -0.1 ps where the stage's own timing read 3.8 ps at worst.
+export ECO_HOLD_MARGIN      = 8
+
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
