@@ -29,34 +29,34 @@ fpa_tile_1125mhz,timed_endpoints,26630
 fpa_tile_1125mhz,wire_length_um,153369
 ithaca_fpa,bench_pass_cycles,6366
 ithaca_fpa,bench_stall_pct,19
-ithaca_fpa,cell_area_um2,10484.4
+ithaca_fpa,cell_area_um2,10543
 ithaca_fpa,core_area_um2,289655
 ithaca_fpa,die_area_um2,294336
-ithaca_fpa,excepted_endpoints,340
+ithaca_fpa,excepted_endpoints,344
 ithaca_fpa,exceptions,10
-ithaca_fpa,hold_slack_ns,0.00782
+ithaca_fpa,hold_slack_ns,0.00974
 ithaca_fpa,max_delays_ns,30.941
 ithaca_fpa,period_ns,0.941
 ithaca_fpa,power_mw,346.23
-ithaca_fpa,setup_slack_ns,0.032687
-ithaca_fpa,synth_cells,53991
-ithaca_fpa,timed_endpoints,66886
-ithaca_fpa,wire_length_um,1.36452e+06
+ithaca_fpa,setup_slack_ns,0.063014
+ithaca_fpa,synth_cells,54454
+ithaca_fpa,timed_endpoints,66906
+ithaca_fpa,wire_length_um,1.36586e+06
 ithaca_fpa_1125mhz,bench_pass_cycles,6366
 ithaca_fpa_1125mhz,bench_stall_pct,20
-ithaca_fpa_1125mhz,cell_area_um2,10411.3
+ithaca_fpa_1125mhz,cell_area_um2,10732.7
 ithaca_fpa_1125mhz,core_area_um2,289655
 ithaca_fpa_1125mhz,die_area_um2,294336
-ithaca_fpa_1125mhz,excepted_endpoints,340
+ithaca_fpa_1125mhz,excepted_endpoints,344
 ithaca_fpa_1125mhz,exceptions,10
-ithaca_fpa_1125mhz,hold_slack_ns,0.00878
+ithaca_fpa_1125mhz,hold_slack_ns,-0.000133
 ithaca_fpa_1125mhz,max_delays_ns,30.888
 ithaca_fpa_1125mhz,period_ns,0.888
 ithaca_fpa_1125mhz,power_mw,363.436
-ithaca_fpa_1125mhz,setup_slack_ns,0.006743
-ithaca_fpa_1125mhz,synth_cells,54406
-ithaca_fpa_1125mhz,timed_endpoints,66886
-ithaca_fpa_1125mhz,wire_length_um,1.36782e+06
+ithaca_fpa_1125mhz,setup_slack_ns,0.028897
+ithaca_fpa_1125mhz,synth_cells,54270
+ithaca_fpa_1125mhz,timed_endpoints,66906
+ithaca_fpa_1125mhz,wire_length_um,1.38562e+06
 ithaca_fpa_1125mhz_eco2,bench_pass_cycles,6366
 ithaca_fpa_1125mhz_eco2,bench_stall_pct,20
 ithaca_fpa_1125mhz_eco2,cell_area_um2,10385
@@ -74,19 +74,19 @@ ithaca_fpa_1125mhz_eco2,timed_endpoints,66282
 ithaca_fpa_1125mhz_eco2,wire_length_um,1.37359e+06
 ithaca_fpa_eco1,bench_pass_cycles,6366
 ithaca_fpa_eco1,bench_stall_pct,19
-ithaca_fpa_eco1,cell_area_um2,10484.4
+ithaca_fpa_eco1,cell_area_um2,10543
 ithaca_fpa_eco1,core_area_um2,289655
 ithaca_fpa_eco1,die_area_um2,294336
-ithaca_fpa_eco1,excepted_endpoints,340
+ithaca_fpa_eco1,excepted_endpoints,344
 ithaca_fpa_eco1,exceptions,10
-ithaca_fpa_eco1,hold_slack_ns,0.00782
+ithaca_fpa_eco1,hold_slack_ns,0.00974
 ithaca_fpa_eco1,max_delays_ns,30.941
 ithaca_fpa_eco1,period_ns,0.941
 ithaca_fpa_eco1,power_mw,346.23
-ithaca_fpa_eco1,setup_slack_ns,0.032698
-ithaca_fpa_eco1,synth_cells,53991
-ithaca_fpa_eco1,timed_endpoints,66886
-ithaca_fpa_eco1,wire_length_um,1.36456e+06
+ithaca_fpa_eco1,setup_slack_ns,0.063014
+ithaca_fpa_eco1,synth_cells,54454
+ithaca_fpa_eco1,timed_endpoints,66906
+ithaca_fpa_eco1,wire_length_um,1.3659e+06
 ithaca_fpa_eco2,bench_pass_cycles,6366
 ithaca_fpa_eco2,bench_stall_pct,19
 ithaca_fpa_eco2,cell_area_um2,10560
