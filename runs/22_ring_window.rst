@@ -112,3 +112,66 @@ commit ``8c80e66``               fails round (c) with the    property 4 fails (s
 commit ``e9eab25``               45 of 45 runs pass          every property proved, 3 of
                                                              3 covers reached
 ===============================  ==========================  ==========================
+
+4. Layouts and record
+=====================
+
+``make -k -j2 signoff-layouts`` laid out both grades at commit
+``e9eab25`` in 15 minutes (07:10 to 07:25, release 1.1's grade on CPUs 0
+to 7 and the grade's on 7 to 14, at 8 threads each). The tiles are those
+of release 1.2.3. The flow's own figures at the end of the tops'
+layouts are given below (``reports/final_slow.txt`` and
+``final_fast.txt``).
+
+=========================  ===========  ===========
+Figure                     941 ps top   888 ps top
+=========================  ===========  ===========
+Setup, slow corner         +52.0 ps     +20.3 ps
+Hold, fast corner          +9.5 ps      +3.8 ps
+Registers in synthesis     12,971       12,971
+=========================  ===========  ===========
+
+``signoff run --only
+size,placement,routing,slack,constrained,exceptions --record`` then ran
+on each top, each in a checkout of commit ``80f66fe`` of its own with
+this build folder, the three side by side at 5 threads (CPUs 0-4, 5-9
+and 10-14), from 07:25 to 08:07. Those of ``ithaca_fpa`` and
+``ithaca_fpa_eco1`` ended SIGNOFF PARTIAL with the six checks passed.
+That of ``ithaca_fpa_1125mhz`` failed slack on one hold endpoint, in both
+modes::
+
+    fail hold/func/FF: -0.000133 ns (at least 0), g_arm[0].g_group[1].u_relay_b.bus_out[290]$_DFF_P_/QN
+         to g_arm_tiles[0].g_tile[4].u_tile/bc_mass[23]; 1 of 33259 endpoints miss, by 0.000133 ns in all
+
+The routed-database ECO stage had read 3.8 ps of hold at worst on that
+layout, above its margin of 3 ps, and repaired nothing. Sign-off times the
+tile by its Liberty view with its own extraction of the top, and read the
+relay B path 3.9 ps lower. The stage's hold margin is now a setting
+(``ECO_HOLD_MARGIN``, commit ``4b17801``), 8 ps at the top (commit
+``472d811``). The 941 ps top reads 9.5 ps there, so its layout is not
+touched. ``make eco-top final-top eco-pins-top GRADE=1125mhz`` on CPUs 7
+to 14 redid the grade's top from the routed database in 4 minutes: the
+fast pass raised the stage's worst hold from 3.8 to 8.1 ps, with setup
+unchanged. ``signoff run --only slack`` then read setup +28.9 ps and hold
++3.9 ps.
+
+The records' figures were merged into ``runs/signoff.csv`` by hand (commit
+``2769de0``), all but power, which stays as release 1.2.1 recorded it.
+The grade's hold row is the failing -0.13 ps; the repaired +3.9 ps lies
+within the record's 2% of the period of it. The recorded figures are
+given below, run 20's in parentheses.
+
+=========================  ======================  ======================
+Figure                     941 ps tops             888 ps top
+=========================  ======================  ======================
+Setup slack                +63.0 ps (+32.7)        +28.9 ps (+6.7)
+Hold slack                 +9.7 ps (+7.8)          -0.1 ps (+8.8)
+Synthesized cells          54,454 (53,991)         54,270 (54,406)
+Cell area                  10,543 um2 (10,484.4)   10,732.7 um2 (10,411.3)
+Wire length                1.3659 m (1.3645)       1.3856 m (1.3678)
+Timed endpoints            66,906 (66,886)         66,906 (66,886)
+=========================  ======================  ======================
+
+The layout pictures in ``doc/pictures`` of both tops were made again by
+``make layout-pictures`` from these layouts, the grade's after its ECO.
+The tiles' are unchanged.
