@@ -283,10 +283,10 @@ against the block's insertion delay above.
 The ring clock must not run faster than 50 MHz in functional use, and
 ``clk`` must run at a period of 3.9 ns or less while the ring is updated,
 so that the handshake ends within 8 ``ring_clk`` cycles. An
-update crosses to ``clk`` by a four-phase request and acknowledge and the
-pointer to the latest shadow, each through a two-flop synchronizer, and
-the interface document (Ithaca-FPA interface, section 4.1) gives when a
-start command sees it.
+update crosses to ``clk`` by a four-phase request, an acknowledge for each
+of the two shadows and the pointer to the latest shadow, each through a
+two-flop synchronizer, and the interface document (Ithaca-FPA interface,
+section 4.1) gives when a start command sees it.
 
 7. Resets
 =========
@@ -411,13 +411,6 @@ Global routing                 three edges at the top and one at the tile at  (r
                                941 ps, four at the top at 888 ps, over the
                                reserved capacity with free real tracks, and
                                detailed routing clean
-Ring update after ``rst_n``    an update sampled 0 to 2 ``ring_clk`` edges    (run 20)
-                               after the ring side's synchronized
-                               acknowledge rises, while the handshake of an
-                               update taken during the reset completes, is
-                               ignored, though the interface takes it
-                               (Ithaca-FPA interface, section 4.1); not
-                               repaired in this release
 Surviving mutants              five of the top, one of them in the ring's     (run 21)
                                update logic with an outcome that the
                                interface leaves free, and five of the tile

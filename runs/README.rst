@@ -42,7 +42,11 @@ mended; its routed rows give the flow's own slack after the ECO stage,
 and its record rows the sign-off's slack from the runs that renewed the
 record. Run 21 is release 1.2.3's one ``make signoff`` with the release
 bars in a fresh clone with an empty build folder; its layouts equal run
-20's byte for byte.
+20's byte for byte. Run 22 lays out both grades' tops again with one
+acknowledge for each shadow; its routed rows give the flow's own slack
+after the ECO stage at its old hold margin of 3 ps, its record rows the
+sign-off's slack from the runs that renewed the record, and its last row
+the sign-off's slack of the grade's top after the ECO at 8 ps.
 
 The runs are listed in the following table.
 
@@ -135,4 +139,9 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 21   top ECO, release bars, cl   61273ad      +32.7     0          +7.8      n/a       pass   10,484
 21   top 888, release bars, cl   61273ad      +6.7      0          +8.8      n/a       pass   10,411
 21   top, release bars, clean    61273ad      +32.7     0          +7.8      n/a       pass   10,484
+22   top, routed (flow)          e9eab25      +52.0     0          +9.5      10 edges  0      n/a
+22   top 888, routed (flow)      e9eab25      +20.3     0          +3.8      14 edges  0      n/a
+22   top, record run             80f66fe      +63.0     0          +9.7      n/a       n/a    10,543
+22   top 888, record run         80f66fe      +28.9     0          -0.1      n/a       n/a    10,733
+22   top 888, ECO hold 8 ps      472d811      +28.9     0          +3.9      n/a       n/a    n/a
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
