@@ -68,7 +68,7 @@ Command     Header fields                                           Payload
 ==========  ======================================================  =======
 
 Header bits not named are ignored, and so is the pass tag in releases 1.0
-to 1.2.3. A packet with any other command is accepted and discarded up to
+to 1.2.4. A packet with any other command is accepted and discarded up to
 its ``wr_last``. Payload beats that follow a START header up to
 ``wr_last`` are discarded.
 
@@ -155,7 +155,7 @@ entry that a record belongs to. The fields are given in the following
 table, by release.
 
 =========  ========  =====================  ==============================
-Bits       Field     Releases 1.0 to 1.2.3  Release 1.3
+Bits       Field     Releases 1.0 to 1.2.4  Release 1.3
 =========  ========  =====================  ==============================
 [122:118]  entry     zero                   the record's entry number e
                                             within its pass, 0 to c - 1,
