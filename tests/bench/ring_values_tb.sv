@@ -1382,9 +1382,9 @@ module ring_values_tb;
     window_check_pass();
   endtask
 
-  // (a) A request falls only at an edge that samples acknowledge_synced
-  // high, so the edge after the one where acknowledge_synced rises meets
-  // the request up and the acknowledge seen.
+  // (a) A request falls only at an edge that samples a synchronized
+  // acknowledge high, so the edge after the one where it rises meets the
+  // request up and the acknowledge seen.
   // (b) The edge after the request falls samples the acknowledge that the
   // first stage took one edge before the fall, while the clk side still
   // held it, so it meets the request down and the acknowledge seen.
@@ -1424,9 +1424,9 @@ module ring_values_tb;
   // acknowledge. After the ring_clk edge whose first stage takes it, rst_n
   // falls again so that its first low sample is the last clk edge before
   // the next ring_clk edge, where V2 is updated. That edge meets the
-  // request up and passes V1's acknowledge to acknowledge_synced while the
-  // clk side is in reset, and only the returned latest keeps the request up
-  // for V2. rst_n is low for 8 clk cycles or, with hold, until hold ring_clk
+  // request up and passes V1's acknowledge to its synchronized copy while
+  // the clk side is in reset. That acknowledge is of V1's shadow, so it
+  // does not end V2's request. rst_n is low for 8 clk cycles or, with hold, until hold ring_clk
   // edges after the update, past the edge where that acknowledge would end
   // the request. A start accepted at edge 4 after rst_n must take V2.
   task automatic window_reset_round(input int round, input int delay, input int hold);
