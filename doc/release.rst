@@ -1,15 +1,131 @@
 .. ===========================================================================
-.. release.rst   Ithaca-FPA releases 1.2.3, 1.2.2, 1.2.1, 1.2, 1.1 and 1.0
+.. release.rst   Ithaca-FPA releases 1.2.4 to 1.0
 .. ===========================================================================
 
 ==========================
 Ithaca-FPA releases
 ==========================
 
-1. Release 1.2.3
+1. Release 1.2.4
 ================
 
 1.1 Change
+----------
+
+Release 1.2.4 repairs a fault of the ring side of the update handshake,
+at both grades. Release 1.2.3 took an update only while the handshake was
+idle, or while a request waited unacknowledged, and from the edge at
+which the ring side saw the acknowledge rise until the edge at which it
+saw it fall, it ignored every update. After ``rst_n``, the handshake of
+an update taken during the reset ends at any distance from that update,
+so an update sampled then was lost, however long after the last one it
+came, and every later pass used the values of the reset's update until
+the next update, with no error reported, where the interface takes it
+(Ithaca-FPA interface, section 4.1).
+
+An update is now taken when the handshake is idle, and in any state of
+the handshake once 8 or more ``ring_clk`` cycles have passed since the
+last update taken. The ``clk`` side acknowledges a copy of each of the
+two shadows on a line of its own, and the ring side ends a request only
+on the acknowledge of the shadow written last, so an acknowledge of an
+earlier copy, or one raised before ``rst_n`` and still crossing back,
+ends no request for a later update (Ithaca-FPA specification, section
+7). The request stays up, or rises again, until the ``clk`` side has
+copied the new update. Every other ring rule of the interface's sections
+4, 4.1 and 6 stands as in release 1.2.3, with ``clk`` at 3.9 ns or less,
+and so do every port, the cycle timing of both streams, the outline,
+floorplan, pins and supply grid. The tiles of both grades are unchanged.
+The top gains five registers (12,971 in synthesis), so both grades'
+tops were synthesized and laid out again by the release's flow, and
+release 1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on the
+new tops as before. Record tags (release 1.3) are not part of this
+release.
+
+The directed bench's case ``reset_window`` sweeps the update over the
+whole end of the handshake after ``rst_n``, and meets each state of it,
+with every synchronizer late in turn and all at once, at 941 ps and at
+3.9 ns. It runs by default in ``make check-ring-values``, and so in
+``make checks`` and CI. ``make check-ring-formal`` proves the ring rules
+on the handshake's RTL for every state and every order in which its four
+synchronizers resolve (run 22). Both fail on the RTL of release 1.2.3.
+
+1.2 Build and sign-off
+----------------------
+
+The release is built and signed off by one ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``2769de0`` with an
+empty build folder (run 23). It laid out every level of both grades from
+the committed files, equal in every final DEF to the layouts from which
+run 22 renewed the record of the tops' figures, and gave SIGNOFF PASS at ``fpa_tile``,
+``ithaca_fpa_eco1``, ``ithaca_fpa``, ``fpa_tile_1125mhz`` and
+``ithaca_fpa_1125mhz``, with every project check of both grades passing
+and a second DRC draw of release 1.1's top passing.
+The release commit, tagged ``v1.2.4``, changes only documents, comments of the
+directed bench, run records and excerpts against commit ``2769de0``.
+
+1.3 Views and figures
+---------------------
+
+``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
+each grade from run 23's layouts, as for release 1.2.3, with manifests
+that name commit ``2769de0`` and the source levels. In run 23 every
+read-back check passed: timing within 0.30 ps (tile) and 0.91 ps (top) of
+the sign-off at 941 ps and within 0.22 ps and 1.47 ps at 888 ps
+(tolerance 3 ps), the LEF pins against the GDS, the layout, and the
+grade's top LEF against that of release 1.1's grade, 513 of 513 pins
+equal. Each check failed on its damaged view.
+
+The main figures are given in the following table, for release 1.1's
+grade (941 ps) and the 1.125 GHz grade (888 ps).
+
+==============================  ==================  ==========  ==========
+Figure                          Specification       941 ps,     888 ps,
+                                                    run 23      run 23
+==============================  ==================  ==========  ==========
+Update at the end of a          taken if 8 or more  pass        pass
+handshake (``reset_window``)    ring cycles after
+                                the last one
+Ring rules of the handshake's   interface,          proved      proved
+RTL (property check)            sections 4, 4.1, 6
+Setup slack, slow corner, top   at least 0          +63.0 ps    +28.9 ps
+Setup slack, slow corner, tile  at least 0          +30.5 ps    +33.7 ps
+Hold slack, fast corner, top    at least 0          +9.7 ps     +3.9 ps
+Hold slack, fast corner, tile   at least 0          +7.9 ps     +4.3 ps
+Skew through the hierarchy      at most 100 ps      81.4 ps     86.7 ps
+Static IR drop, top, worst      2.25% share         1.68%       1.79%
+rail
+Registers, top's own            none                12,971      12,971
+SLVT share, top                 at most 25%         13.8%       11.9%
+pass_cycles                     at most 6,600       6,366       6,366
+Power, workload                 none                345 mW,     364 mW,
+                                                    estimate    estimate
+Sign-off and release bars,      SIGNOFF PASS        PASS        PASS  
+every level
+==============================  ==================  ==========  ==========
+
+The first row is the directed bench's case ``reset_window`` (``make
+check-ring-values``) and the second ``make check-ring-formal``; both fail
+on the RTL of release 1.2.3. The tiles' figures are release 1.2's.
+
+1.4 Open items
+--------------
+
+The sign-off's mutation run of the tops leaves two survivors in the new
+handshake logic (``request_delayed`` stuck at 1, and the first stage of
+the synchronizer of shadow b's acknowledge stuck at 1). Both show at the
+ports, but only in cases that the locked sign-off bench does not drive: a
+pass started after ``rst_n`` before any update, a request that resolves
+after its pointer, and an update taken during ``rst_n``. The directed
+bench catches both on mutated copies, outside the sign-off's count. The
+routed-database ECO stage read the 888 ps top's hold 3.9 ps above the
+sign-off, so it now repairs the tops to 8 ps. The other open items of
+release 1.2.3 stand but the fault of the ring side (Ithaca-FPA
+integration notes, section 11).
+
+2. Release 1.2.3
+================
+
+2.1 Change
 ----------
 
 Release 1.2.3 repairs a fault in the copy of the ring values that the
@@ -43,7 +159,7 @@ were synthesized and laid out again by the release's flow, and release
 1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on the new
 tops as before. Record tags (release 1.3) are not part of this release.
 
-1.2 Build and sign-off
+2.2 Build and sign-off
 ----------------------
 
 The release is built and signed off by one ``make signoff
@@ -57,7 +173,7 @@ passing and a second DRC draw of release 1.1's top passing. The release
 commit, tagged ``v1.2.3``, changes only documents, run records and
 excerpts against commit ``61273ad``.
 
-1.3 Views and figures
+2.3 Views and figures
 ---------------------
 
 ``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
@@ -101,7 +217,7 @@ The first two rows are the directed bench's case ``sync_order`` (``make
 check-ring-values``), whose sweep of two updates while ``rst_n`` is low
 fails on the RTL of release 1.2.2. The tiles' figures are release 1.2's.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The 888 ps top's setup margin is +6.7 ps at sign-off (release 1.2.2:
@@ -113,15 +229,16 @@ rises is ignored, and after ``rst_n`` the handshake of a request that
 waited through the reset completes at any distance from the last update
 taken, so such an update can be lost where the interface takes it
 (Ithaca-FPA interface, section 4.1); the directed bench's case
-``reset_window`` shows it. No bench of the sign-off can catch the mutants
+``reset_window`` shows it, and release 1.2.4 repairs it (section 1). No
+bench of the sign-off can catch the mutants
 that would undo either synchronizer repair, and the sign-off's draw holds
 none. The other open items of release 1.2.2 stand (Ithaca-FPA
 integration notes, section 11).
 
-2. Release 1.2.2
+3. Release 1.2.2
 ================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2.2 repairs a fault in the crossing of the ring values to
@@ -141,7 +258,7 @@ the synchronized request rises, by when the pointer has crossed, so each
 such copy takes the shadow that the update behind it wrote, in whichever
 order the synchronizers resolve. The copy at the first edge after
 ``rst_n`` while a request waits keeps the same cause in release 1.2.2,
-and release 1.2.3 repairs it (section 1). A start
+and release 1.2.3 repairs it (section 2). A start
 command accepted 6 or more ``clk`` cycles after an update still takes
 its values, and every other ring rule, port, cycle timing of both
 streams, the outline, floorplan, pins and supply grid are those of
@@ -151,7 +268,7 @@ the release's flow, and release 1.1's pin stage (``ithaca_fpa_eco1``)
 and the grade's run on the new tops as before. Record tags (release 1.3)
 are not part of this release.
 
-2.2 Build and sign-off
+3.2 Build and sign-off
 ----------------------
 
 The release's layouts are built from commit ``3ad5f12`` by ``make
@@ -164,7 +281,7 @@ of both grades passing and a second DRC draw of release 1.1's top
 passing. The release commit, tagged ``v1.2.2``, changes only documents
 and run records against commit ``008d80e``.
 
-2.3 Views and figures
+3.3 Views and figures
 ---------------------
 
 ``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
@@ -206,7 +323,7 @@ The first row is the directed bench's case ``sync_order`` (``make
 check-ring-values``), which fails on the RTL of release 1.2.1 in 18 of
 its 30 runs. The tiles' figures are release 1.2's.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The 941 ps top's margins are thinner than release 1.2.1's: +22.0 ps setup
@@ -221,10 +338,10 @@ was not run on such a mutant. The other
 open items of release 1.2.1 stand (Ithaca-FPA integration notes, section
 11).
 
-3. Release 1.2.1
+4. Release 1.2.1
 ================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2.1 repairs two faults in the ring values (softening, system
@@ -252,7 +369,7 @@ and release 1.1's pin stage (``ithaca_fpa_eco1``) and the grade's run on
 the new tops as before. Record tags (release 1.3) are not part of this
 release.
 
-3.2 Build and sign-off
+4.2 Build and sign-off
 ----------------------
 
 The release's layouts are built from commit ``d385507``: one ``make
@@ -265,7 +382,7 @@ grade's top, run after it on the same build, passes too. The release commit,
 tagged ``v1.2.1``, changes only documents and run records against
 commit ``d385507``.
 
-3.3 Views and figures
+4.3 Views and figures
 ---------------------
 
 ``make handoff`` and ``make handoff GRADE=1125mhz`` build the views of
@@ -309,7 +426,7 @@ The ring-value rows are the directed bench's cases (``make
 check-ring-values``), which fail on the RTL of release 1.2. The tiles'
 figures are release 1.2's.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The skew through the hierarchy of the 941 ps top is 98.8 ps at the slow
@@ -321,10 +438,10 @@ catches it. The record-tag ECO of release 1.3 does not apply to the new
 tops. The other open items of release 1.2 stand (Ithaca-FPA integration
 notes, section 11).
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 adds a second speed grade of the same design, with the compute
@@ -343,7 +460,7 @@ release's flow settings, and by keeping the release's tile outline (run
 pins reach the notch's edges by the same pin stage as release 1.1's, run
 on the grade's routed top.
 
-4.2 Build and sign-off
+5.2 Build and sign-off
 ----------------------
 
 The grade's layout is built from commit ``240a4cf``: one ``make signoff``
@@ -360,7 +477,7 @@ Release 1.1's layouts and record figures came out as in run 10. The
 release commit, tagged ``v1.2``, changes only documents, run records,
 CI and the hand-off scripts against commit ``240a4cf``.
 
-4.3 Views and figures
+5.3 Views and figures
 ---------------------
 
 ``make handoff GRADE=1125mhz`` builds the grade's views into
@@ -390,7 +507,7 @@ Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ======================
 
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The grade's tile holds +4.3 ps at the fast corner against release 1.1's
@@ -400,10 +517,10 @@ signoff`` that passed in full: release 1.0's top was not signed off
 again in it. The other open items of release 1.1 stand for both grades
 (Ithaca-FPA integration notes, section 11).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 puts the top's 390 stream pins on the notch's edges. The write
@@ -424,7 +541,7 @@ specification, section 6.4), and a tile-level bench checks them at the
 tile's own pins. As an extra bench of the tile's sign-off it catches the
 three tile mutants that showed only there.
 
-5.2 Build and sign-off
+6.2 Build and sign-off
 ----------------------
 
 The release's layout is built from commit ``ff91d1b``: one
@@ -436,7 +553,7 @@ The release's layout is built from commit ``ff91d1b``: one
 ``v1.1``, changes only documents and run records against commit
 ``ff91d1b``.
 
-5.3 Views and figures
+6.3 Views and figures
 ---------------------
 
 ``make handoff`` builds the top's views from the ECO database and the
@@ -475,7 +592,7 @@ Sign-off, tile / top / ECO      SIGNOFF PASS            PASS / PASS / PASS
 Release bars, ECO               SIGNOFF PASS            SIGNOFF PASS
 ==============================  ======================  ====================
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The open items of release 1.0 stand but the pin check: thin margins at
@@ -486,10 +603,10 @@ bench for mutants and coverage but not at a release, so a release judges
 the tile's mutants by the top-level bench alone. The full list is in the
 integration notes (Ithaca-FPA integration notes, section 11).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 hands the hard block ``ithaca_fpa`` (12 tiles of ``fpa_tile``
@@ -505,7 +622,7 @@ none of the layout's inputs. Its hand-off views were built on run 08's
 layout with the hand-off scripts of commit ``0f82fc7``, which are the
 release commit's, and their manifests name that commit.
 
-6.2 Views
+7.2 Views
 ---------
 
 ``make handoff`` builds every view of both levels from their final
@@ -536,12 +653,12 @@ The read-back checks of ``make handoff`` passed on run 08's layout except
 one: timing from the hand-off netlist, SPEF, SDC and Liberty came within
 0.3 ps (tile) and 0.9 ps (top) of the sign-off's slack in both modes at
 the three corners, and the GDS and DEF read back with their cells and
-outlines. The top's LEF pin check fails (section 6.4). Each of these
+outlines. The top's LEF pin check fails (section 7.4). Each of these
 checks fails on a damaged copy of a view (a SPEF with tripled
 capacitances, a LEF pin moved off its place, a DEF with a tile moved),
 as ``make handoff-check-damaged`` shows.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The main figures are given in the following table. They come from run
@@ -565,7 +682,7 @@ Sign-off, tile / top            SIGNOFF PASS            PASS / PASS
 Release bars, tile / top        SIGNOFF PASS            PASS / PASS
 ==============================  ======================  ====================
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The hand-off's pin check fails on the top's 390 stream pins, which stand

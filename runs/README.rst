@@ -46,7 +46,10 @@ bars in a fresh clone with an empty build folder; its layouts equal run
 acknowledge for each shadow; its routed rows give the flow's own slack
 after the ECO stage at its old hold margin of 3 ps, its record rows the
 sign-off's slack from the runs that renewed the record, and its last row
-the sign-off's slack of the grade's top after the ECO at 8 ps.
+the sign-off's slack of the grade's top after the ECO at 8 ps. Run 23 is
+release 1.2.4's one ``make signoff`` with the release bars in a fresh
+clone with an empty build folder; its final DEFs equal run 22's byte for
+byte.
 
 The runs are listed in the following table.
 
@@ -144,4 +147,9 @@ Run  Level and stage             Commit       WNS ps    TNS ns     Hold ps   Ove
 22   top, record run             80f66fe      +63.0     0          +9.7      n/a       n/a    10,543
 22   top 888, record run         80f66fe      +28.9     0          -0.1      n/a       n/a    10,733
 22   top 888, ECO hold 8 ps      472d811      +28.9     0          +3.9      n/a       n/a    n/a
+23   tile, release bars, clean   2769de0      +30.5     0          +7.9      n/a       pass   5,409
+23   tile 888, release bars, cl  2769de0      +33.7     0          +4.3      n/a       pass   5,433
+23   top ECO, release bars, cl   2769de0      +63.0     0          +9.7      n/a       pass   10,543
+23   top 888, release bars, cl   2769de0      +28.9     0          +3.9      n/a       pass   10,733
+23   top, release bars, clean    2769de0      +63.0     0          +9.7      n/a       pass   10,543
 ===  ==========================  ===========  ========  =========  ========  ========  =====  ===========
